@@ -30,7 +30,14 @@ No.    Database                  Work
 05     ``05_stitch.odb``         Scan chains stitched by location
 06     ``06_resize.odb``         Port buffers, design rules and setup repair
 07     ``07_place.odb``          Legalisation and placement check
+08     ``08_cts.odb``            Clock trees, register file branch, repair
+09     ``09_route_global.odb``   Global route, repair and antenna check
+10     ``10_route.odb``          Detailed route
+11     ``final.odb``             Filler, supply connection, DEF and netlist
 =====  ========================  ===========================================
+
+``final.gds`` is streamed from ``final.def`` with KLayout and the kit's cell
+layouts. The register file model has no layout, so its cell stays empty.
 
 A stage runs only when the hash of its inputs differs from the one stored
 beside its output. The inputs are its scripts, the SDC where it is read, the
@@ -142,9 +149,9 @@ into horizontal bands, one per chain, and each band is walked in columns
 =====  ==========  =====  ==============================
 Chain  Clock       Flops  Ports
 =====  ==========  =====  ==============================
-0      core_clk    816    ``scan_in[0]``, ``scan_out[0]``
-1      core_clk    816    ``scan_in[1]``, ``scan_out[1]``
-2      core_clk    815    ``scan_in[2]``, ``scan_out[2]``
+0      core_clk    1016   ``scan_in[0]``, ``scan_out[0]``
+1      core_clk    1016   ``scan_in[1]``, ``scan_out[1]``
+2      core_clk    1016   ``scan_in[2]``, ``scan_out[2]``
 3      ring_clk    102    ``scan_in[3]``, ``scan_out[3]``
 =====  ==========  =====  ==============================
 

@@ -6,8 +6,8 @@ design  = "designs/shadow_slice.json"
 
 [files]
 synth = "build/shadow_slice/01_synth.v"
-odb   = "build/shadow_slice/06_final.odb"
-gds   = "build/shadow_slice/06_final.gds"
+odb   = "build/shadow_slice/final.odb"
+gds   = "build/shadow_slice/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -60,3 +60,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "ring_node"
+text   = ["default: begin"]
+reason = "the state register holds one of five codes from reset, so the other three never occur"

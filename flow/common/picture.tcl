@@ -6,7 +6,10 @@ read_db $env(IN_DB)
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Instances/Physical/Fill cell" visible false
+if {![info exists env(WIRES)]} {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 
 # save_image writes nothing offscreen unless it is given an area.

@@ -124,18 +124,55 @@ slice-picture: slice-place
 	env IN_DB=$(SLICE_BUILD)/07_place.odb PICTURE=$(abspath $(SLICE_BUILD))/shadow_slice_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/common/picture.tcl
 
+.PHONY: slice-picture-routed
+slice-picture-routed: slice-final
+	env IN_DB=$(SLICE_BUILD)/final.odb PICTURE=$(abspath $(SLICE_BUILD))/shadow_slice_routed.png WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/common/picture.tcl
+
 slice-runtimes:
 	$(SLICE_STAGE) --summary $(SLICE_BUILD)
 
 # ----------------------------------------------------------------------------
+# Clock trees, routing and final database
+# ----------------------------------------------------------------------------
+SLICE_REPORTS = $(SLICE_BUILD)/reports
+SLICE_LEFS    = $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(SLICE_PLATFORM)/lef/fakeregfile_128x64.lef
+SLICE_GDS     = $(SLICE_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+                $(SLICE_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+
+.PHONY: slice-cts slice-route slice-final slice-gds
+slice-cts: slice-place
+	@mkdir -p $(SLICE_REPORTS)
+	$(call slice_stage,08_cts,flow/shadow_slice/cts.tcl,07_place,$(SLICE_FUNC_SDC),SDC=$(SLICE_FUNC_SDC))
+
+slice-route: slice-cts
+	$(call slice_stage,09_route_global,flow/shadow_slice/route_global.tcl,08_cts,$(SLICE_FUNC_SDC),SDC=$(SLICE_FUNC_SDC) REPORT_DIR=$(SLICE_REPORTS))
+	$(call slice_stage,10_route,flow/shadow_slice/route_detail.tcl,09_route_global,,REPORT_DIR=$(SLICE_REPORTS))
+
+slice-final: slice-route
+	$(SLICE_ENV) $(SLICE_STAGE) --name final --out $(SLICE_BUILD)/final.odb --out $(SLICE_BUILD)/final.def \
+	  --out $(SLICE_BUILD)/final.v --in flow/common/final.tcl $(SLICE_COMMON) --after $(SLICE_BUILD)/10_route.odb \
+	  --env STD_VTS MACRO_LIBS --log $(SLICE_LOGS)/final.log --quiet \
+	  -- env IN_DB=$(SLICE_BUILD)/10_route.odb OUT_DB=$(SLICE_BUILD)/final.odb OUT_DEF=$(SLICE_BUILD)/final.def \
+	  OUT_V=$(SLICE_BUILD)/final.v OPEN_TCL=flow/common/session.tcl FILL_TAGS="R L" openroad -no_init -exit flow/common/final.tcl
+
+slice-gds: slice-final
+	$(SLICE_ENV) $(SLICE_STAGE) --name gds --out $(SLICE_BUILD)/final.gds \
+	  --in flow/common/gds.sh flow/common/stage.py $(SLICE_BUILD)/final.def --log $(SLICE_LOGS)/gds.log --quiet \
+	  -- env FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(SLICE_PLATFORM) flow/common/gds.sh $(SLICE_BUILD)/final.def shadow_slice $(SLICE_BUILD)/final.gds \
+	  $(SLICE_LEFS) -- $(SLICE_GDS)
+
+# ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
-# Abstract and timing models of the placed slice, each corner in a session
+# Abstract and timing models of the routed slice, each corner in a session
 # of its own, from the functional SDC without its input driver.
-SLICE_VIEW_SOURCE ?= $(SLICE_BUILD)/07_place.odb
+SLICE_VIEW_SOURCE ?= $(SLICE_BUILD)/final.odb
 
 .PHONY: slice-views
-slice-views: slice-place
+slice-views: $(if $(findstring 07_place,$(SLICE_VIEW_SOURCE)),slice-place,slice-final)
 	$(SLICE_ENV) $(SLICE_STAGE) --name views_ss --out $(SLICE_BUILD)/shadow_slice_ss.lib --out $(SLICE_BUILD)/shadow_slice.lef \
 	  --in flow/shadow_slice/views.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) --after $(SLICE_VIEW_SOURCE) \
 	  --env STD_VTS MACRO_LIBS --log $(SLICE_LOGS)/views_ss.log --quiet \

@@ -13,9 +13,22 @@ foreach file [corner_libraries $corner] { read_liberty $file }
 read_db $env(IN_DB)
 source $env(PLATFORM_DIR)/setRC.tcl
 
+# A slice with its clock tree is timed with it, and a routed one is
+# extracted.
+set built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+set routed [expr {[[[[ord::get_db_block] findBTerm core_clk] getNet] getWire] ne "NULL"}]
 set ::slice_views 1
+set ::clock_tree_built $built
 read_sdc $env(SDC)
-estimate_parasitics -placement
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name shadow_slice_$corner -cell_name shadow_slice $env(LIB_OUT)
 

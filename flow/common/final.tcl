@@ -1,0 +1,38 @@
+# ============================================================================
+# final.tcl: filler, supply connection and final views of a level
+# ============================================================================
+
+source $env(OPEN_TCL)
+open_stage $env(IN_DB)
+
+# ----------------------------------------------------------------------------
+# Filler
+# ----------------------------------------------------------------------------
+# Decap cells are left out, because after routing they can break spacing to
+# the wires over them.
+set fillers {}
+foreach tag $env(FILL_TAGS) {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_antennas
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$unrouted} { error "final: $unrouted nets have no wires" }
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+save_stage $env(OUT_DB)
+write_def $env(OUT_DEF)
+write_verilog $env(OUT_V)
