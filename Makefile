@@ -60,10 +60,70 @@ ci-slice-flow:
 	  --db build/shadow_slice/07_place.odb --floorplan-db build/shadow_slice/02_floorplan.odb
 	$(SIGNOFF) run signoff/shadow_slice.toml -j $(CI_THREADS) --early build/shadow_slice/07_place.odb \
 	  --out build/signoff/shadow_slice.ci_early
-	$(MAKE) --no-print-directory slice-views THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory slice-views THREADS=$(CI_THREADS) SLICE_VIEW_SOURCE=build/shadow_slice/07_place.odb
 	$(MAKE) --no-print-directory top-synth TOP_THREADS=$(CI_THREADS)
 	$(SIGNOFF) run signoff/stress_engine.toml -j $(CI_THREADS) --early build/stress_engine/01_synth.v \
 	  --out build/signoff/stress_engine.ci_early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level is built to GDS and judged by the sign-off command, then by the
+# project's own scripts. A failing step does not stop the ones after it, and
+# the target fails at the end if any step failed.
+SIGNOFF_THREADS ?= 8
+OWN             := build/own_checks
+SLICE_RUN       := build/signoff/shadow_slice
+TOP_RUN         := build/signoff/stress_engine
+FLAT_CASES      := func-slow func-fast shift-slow shift-fast
+
+.PHONY: signoff signoff-slice signoff-top own-checks scan-shift xprop level-stats ir-sum \
+        $(addprefix flat-,$(FLAT_CASES))
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-slice: slice-gds slice-views
+	$(SIGNOFF) run signoff/shadow_slice.toml -j $(SIGNOFF_THREADS)
+
+signoff-top: top-gds
+	$(SIGNOFF) run signoff/stress_engine.toml -j $(SIGNOFF_THREADS)
+
+own-checks: scan-shift xprop level-stats ir-sum $(addprefix flat-,$(FLAT_CASES))
+	cat $(OWN)/*.md > $(OWN)/summary.md
+
+scan-shift:
+	python3 scripts/scan_shift.py shadow_slice --netlist build/shadow_slice/final.v \
+	  --chains build/shadow_slice/scan_chains.txt
+	python3 scripts/scan_shift.py stress_engine --netlist build/stress_engine/final.v \
+	  --chains build/stress_engine/scan_chains.txt --slice-netlist build/shadow_slice/final.v \
+	  --slice-chains build/shadow_slice/scan_chains.txt
+
+xprop:
+	scripts/xprop_sim.sh
+
+level-stats:
+	@mkdir -p $(OWN)
+	openroad -python -no_splash -exit scripts/level_stats.py --slice build/shadow_slice/final.odb \
+	  --top build/stress_engine/final.odb --summary $(OWN)/level_stats.md
+
+ir-sum:
+	@mkdir -p $(OWN)
+	python3 scripts/ir_sum.py --slice $(SLICE_RUN) --top $(TOP_RUN) --summary $(OWN)/ir_sum.md
+
+# Flat timing reads the netlists and parasitics of the sign-off runs.
+$(addprefix flat-,$(FLAT_CASES)): flat-%:
+	@mkdir -p $(OWN)
+	mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	spef=$$([ $$corner = slow ] && echo SS || echo FF); \
+	scripts/flat_timing.tcl -corner $$corner -mode $$mode -sdc constraints/stress_engine/$$mode.sdc \
+	  -top_netlist $(TOP_RUN)/layout/final.v -slice_netlist $(SLICE_RUN)/layout/final.v \
+	  -top_spef $(TOP_RUN)/parasitics/$$spef.spef -slice_spef $(SLICE_RUN)/parasitics/$$spef.spef \
+	  -report $(OWN)/flat_$*.rpt -summary $(OWN)/flat_$*.md
 
 clean:
 	rm -rf build/*

@@ -618,8 +618,12 @@ after the trace network has gone quiet.
 8.2 Ring reset alone
 --------------------
 
-While `ring_rst_n` is low every ring node forwards nothing and
-`ring_out_valid` is low. A frame cut by the reset is lost. The core side
+While `ring_rst_n` is low every ring node forwards nothing. The slices'
+nodes take the reset one `ring_clk` edge after the top's node, so
+`ring_out_valid` is low from the second edge after `ring_rst_n` falls, and
+a byte already leaving `u_slice7` can still appear at the first. After
+power-up it is unknown until that second edge. A frame cut by the reset is
+lost. The core side
 completes an access that was under way and holds nothing afterwards.
 
 The top's ring node leaves reset at the third `ring_clk` edge after

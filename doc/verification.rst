@@ -135,7 +135,35 @@ choice.
   lowest free slot, gap, issue time and P a slice), not predicted bit by bit,
   because the datasheet does not fix the LFSR bits of each draw.
 
-5 Known gaps
+5 Coverage
+==========
+
+Sign-off measures line and branch coverage over all runs together against
+a bar of 90%. The figures of the coverage runs at commit 7028fa1 are listed
+below.
+
+=============  ===========================  ===========================
+Level          Lines                        Branches
+=============  ===========================  ===========================
+shadow_slice   301 of 303 (99.3%)           118 of 120 (98.3%)
+stress_engine  602 of 608 (99.0%)           242 of 247 (98.0%)
+=============  ===========================  ===========================
+
+The default arms of the ring node's, request agent's and run control's
+state machines are excluded in the sign-off configurations, because each
+state register holds only its listed codes from reset. Two places are
+reached by no run and stay counted against the bar:
+
+* The ring node's RAISE state with the acknowledge of the previous access
+  still seen (``ring_node.sv``, the ``else if (!acknowledge_seen)`` arm not
+  taken). The core side drops its acknowledge within a few core cycles,
+  and the ring node reaches RAISE again only after a whole frame of
+  ring_clk cycles, so the case needs a core clock that is stopped or far
+  slower than the ring's.
+* The wrap of an agent's write sequence from 8191 to 1, which needs 8,191
+  writes of one agent and is listed below.
+
+6 Known gaps
 ============
 
 The cases listed below are not tested yet.
@@ -150,7 +178,7 @@ The cases listed below are not tested yet.
   because the datasheet does not say when an access begins.
 * Scan shift, which is a script of its own after the chains are stitched.
 
-6 Protocol models
+7 Protocol models
 =================
 
 Two Murphi models (protocol_models.rst) were checked before the RTL: the

@@ -62,6 +62,30 @@ stage  = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.acknowledge", "u_ring_node.alive", "u_ring_node.request"]
+reason = "ring node handshake flags, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_status[0]", "u_ring_node.core_read_data"]
+to     = ["u_ring_node.response_status", "u_ring_node.response_data"]
+reason = "the core's answer is held while acknowledge is up and taken once the synchronised acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_word"]
+reason = "the request word is held while request is up and taken once the synchronised request is seen"
+
+[[crossing]]
+scheme = "static"
+from   = ["slice_id"]
+reason = "tied to the slice's instance number at the top"
+
+# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 [[coverage.exclude]]

@@ -6,8 +6,8 @@ design  = "design.json"
 
 [files]
 synth = "build/stress_engine/01_synth.v"
-odb   = "build/stress_engine/06_final.odb"
-gds   = "build/stress_engine/06_final.gds"
+odb   = "build/stress_engine/final.odb"
+gds   = "build/stress_engine/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -27,10 +27,11 @@ sdc  = ["constraints/stress_engine/shift.sdc"]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
-# The slice's views come from its own flow (make slice-views)
+# The slice's views and layout come from its own flow
 [[macro]]
 name = "shadow_slice"
 lef  = "build/shadow_slice/shadow_slice.lef"
+gds  = "build/shadow_slice/final.gds"
 lib  = { slow = "build/shadow_slice/shadow_slice_ss.lib", typical = "build/shadow_slice/shadow_slice_tt.lib", fast = "build/shadow_slice/shadow_slice_ff.lib" }
 
 # ----------------------------------------------------------------------------
@@ -41,3 +42,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "ring_node"
+text   = ["default: begin"]
+reason = "the state register holds one of five codes from reset, so the other three never occur"
+
+[[coverage.exclude]]
+module = "request_agent"
+text   = ["default: begin"]
+reason = "the phase register holds one of three codes from reset, so code 3 never occurs"
+
+[[coverage.exclude]]
+module = "run_control"
+text   = ["default: begin"]
+reason = "the run state holds one of three codes from reset, so code 3 never occurs"

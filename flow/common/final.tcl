@@ -31,6 +31,21 @@ foreach net [[ord::get_db_block] getNets] {
 if {$unrouted} { error "final: $unrouted nets have no wires" }
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# Synthesis names the constant net of a port tied in the RTL after the port.
+# Once scan stitching has moved the port to its chain, write_verilog would
+# join the port to that net again by name, so such a net is renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[$bterm getName]_released"
+    puts "final: net [$bterm getName] renamed, its port is on [[$bterm getNet] getName]"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 save_stage $env(OUT_DB)
