@@ -386,10 +386,14 @@ just east of the centre, carries about 400 wires against about 700
 horizontal tracks.
 
 Every trace port's buffer, input register and ready register stands at the
-centre beside the router, with only wire between it and its pin. The ECO
-can neither delete a buffer nor move it more than 15 um, so a buffer left
-beside stream 3's base pins would tie the ECO's input path to the west
-quarter.
+centre beside the router. Streams 0 and 1 have only wire between pin and
+buffer. Streams 2 and 3 have about 300 um, which the port's BUFx4 would
+drive with up to 650 ps of slew against the kit's 320 ps, so each of their
+inputs has one repeater halfway. The ECO can move a cell no more than
+15 um, so a buffer beside stream 3's base pins would tie the ECO's input
+path to the west quarter. The ECO therefore takes stream 3's repeaters out
+with the pins that they serve and places new ones on the eastern route,
+within its 5% of changed instances.
 
 8 Layers and power
 ==================

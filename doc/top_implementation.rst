@@ -81,8 +81,11 @@ Stream 3's group moves there in the ECO.
 
 Every trace input buffer, the trace input registers, each stream's ready
 gate, ready register and local reset synchronizer, and the ready output
-buffer stand at the centre of the south band, with only wire between each
-buffer and its pin. The ECO can neither delete a buffer nor move one by
+buffer stand at the centre of the south band. Streams 0 and 1 have only
+wire between each buffer and its pin. Each input of streams 2 and 3 has a
+BUFx4f repeater halfway between pin and buffer, one per row from the bottom
+of the band, because the 300 um of wire would otherwise give the buffer up
+to 650 ps of slew. The ECO can neither delete a buffer nor move one by
 more than 15 um, so cells left near stream 3's base pins would tie the
 ECO's input path to the west quarter.
 
@@ -169,7 +172,17 @@ Database               Script                    Work
 ``09_resize.odb``      ``resize.tcl``            Port buffers, scan_en tree,
                                                  repair at the ECO budgets
 ``10_place.odb``       ``place_detail.tcl``      Legalization
+``11_cts.odb``         ``cts.tcl``               Clock trees against the slices'
+                                                 insertion delay, repair
+``12_route_global``    ``route_global.tcl``      Global route, repair, antenna
+                                                 check
+``13_route.odb``       ``route_detail.tcl``      Detailed route
+``final.odb``          ``final.tcl``             Filler, supply connection, DEF
+                                                 and netlist
 =====================  ========================  ===============================
+
+``final.gds`` is streamed from ``final.def`` with the kit's cell layouts and
+the slice's own ``final.gds``.
 
 The repair stage tightens the request and trace budgets of streams 0 to 2
 to the ECO's values (0.556 and 0.611 ns), so that the base meets them. The
@@ -193,8 +206,10 @@ macro_row              One row, channels of at most 10 um (top)
 keepouts               No cell in a macro halo or the slice row keep-out
 pin_sides              Every port on its interface's edge
 pin_positions          Group centres and the free east end (top)
-trace_ports            One buffer per trace pin net, buffers and registers
-                       within 25 um of the centre line, below the slice row
+trace_ports            One buffer per trace pin net (after one repeater on
+                       the inputs of streams 2 and 3), buffers and
+                       registers within 25 um of the centre line, below the
+                       slice row
 scan_inputs            Every scan flop's SI driven
 scan_chains            Each chain from its scan_in to its scan_out, one
                        clock, no reset synchronizer, every scan flop once,

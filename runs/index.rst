@@ -23,6 +23,7 @@ S02   slice   placement   tree       -115.2    -23,648.0  +0.8       \-         
 S03   slice   placement   tree       +4.2      0          +2.9       0 (trial)   \-     1,947.2      slice_s02_threshold.rst
 S04   slice   placement   3342795    +36.8     0          -1.4       \-          \-     2,424.8      slice_s04_sizing.rst
 S05   slice   placement   a203c58    +32.5     0          -1.8       \-          \-     2,423.4      slice_s04_sizing.rst
+S06   slice   sign-off    0c710cd    +25.2     0          +4.6       0           0      2,612.8      slice_s06_routed.rst
 T01   top     placement   tree       -159.1    -9,012.9   -1.9       \-          \-     \-           top_t01_scan_enable.rst
 T02   top     placement   tree       +26.0     0          +15.3      \-          \-     4,209.3      top_t01_scan_enable.rst
 T03   top     placement   5f85d3d    +22.1     0          +14.9      \-          \-     \-           top_t01_scan_enable.rst

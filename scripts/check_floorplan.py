@@ -338,6 +338,12 @@ def check_trace_ports(results, block, targets):
             problems.append(f"{name}: the pin net reaches {len(cells)} cells, not one port buffer")
             continue
         buffer = cells[0].getInst()
+        if bterm.getIoType() == "INPUT" and matches(name, rules.get("repeated", [])):
+            loads = load_iterms(output_net(buffer))
+            if len(loads) != 1 or not is_buffer(loads[0].getInst()):
+                problems.append(f"{name}: the repeater drives {len(loads)} cells, not one port buffer")
+                continue
+            buffer = loads[0].getInst()
         count += 1
         placed_at_centre(buffer, "buffer", name)
         if bterm.getIoType() == "INPUT":

@@ -3,6 +3,7 @@
 # ============================================================================
 include = "signoff/stress_engine.limits.toml"
 design  = "design.json"
+patience = 3
 
 [files]
 synth = "build/stress_engine/01_synth.v"
@@ -42,6 +43,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.acknowledge", "u_ring_node.alive", "u_ring_node.request"]
+reason = "ring node handshake flags, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_status", "u_ring_node.core_read_data"]
+to     = ["u_ring_node.response_status", "u_ring_node.response_data"]
+reason = "the core's answer is held while acknowledge is up and taken once the synchronised acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_word"]
+reason = "the request word is held while request is up and taken once the synchronised request is seen"
 
 # ----------------------------------------------------------------------------
 # Coverage

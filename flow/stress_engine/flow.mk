@@ -2,7 +2,7 @@
 # flow.mk: stress_engine targets, synthesis to detailed placement
 # ============================================================================
 
-TOP_THREADS   ?= 4
+TOP_THREADS   ?= 8
 TOP_BUILD     ?= build/stress_engine
 TOP_RTL       ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 TOP_FUNC_SDC   = constraints/stress_engine/func.sdc
@@ -80,8 +80,42 @@ top-place: top-floorplan
 	$(call top_stage,06_scan,scan_swap.tcl,05_pdn,flow/common/scan.tcl)
 	$(call top_stage,07_place_global,place_global.tcl,06_scan,flow/stress_engine/trace_ports.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC))
 	$(call top_stage,08_stitch,stitch.tcl,07_place_global,flow/common/scan.tcl,SCAN_ORDER=$(TOP_BUILD)/scan_chains.txt)
-	$(call top_stage,09_resize,resize.tcl,08_stitch,flow/stress_engine/trace_ports.tcl flow/stress_engine/scan_enable.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC))
+	$(call top_stage,09_resize,resize.tcl,08_stitch,flow/stress_engine/trace_ports.tcl flow/stress_engine/scan_enable.tcl flow/stress_engine/eco_budgets.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC))
 	$(call top_stage,10_place,place_detail.tcl,09_resize,$(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC))
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing and final database
+# ----------------------------------------------------------------------------
+TOP_REPORTS  = $(TOP_BUILD)/reports
+TOP_SLICE_GDS ?= build/shadow_slice/final.gds
+TOP_LEFS     = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(TOP_SLICE_LEF)
+TOP_GDS      = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+               $(TOP_SLICE_GDS)
+
+.PHONY: top-cts top-route top-final top-gds
+top-cts: top-place
+	@mkdir -p $(TOP_REPORTS)
+	$(call top_stage,11_cts,cts.tcl,10_place,flow/stress_engine/eco_budgets.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC))
+
+top-route: top-cts
+	$(call top_stage,12_route_global,route_global.tcl,11_cts,flow/stress_engine/eco_budgets.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC) REPORT_DIR=$(TOP_REPORTS))
+	$(call top_stage,13_route,route_detail.tcl,12_route_global,,REPORT_DIR=$(TOP_REPORTS))
+
+top-final: top-route
+	$(TOP_STAGE) --name final --out $(TOP_BUILD)/final.odb --out $(TOP_BUILD)/final.def --out $(TOP_BUILD)/final.v \
+	  --in flow/common/final.tcl $(TOP_SCRIPTS) $(TOP_VIEWS) --after $(TOP_BUILD)/13_route.odb \
+	  --log $(TOP_LOGS)/final.log --quiet \
+	  -- env $(TOP_ENV) IN_DB=$(TOP_BUILD)/13_route.odb OUT_DB=$(TOP_BUILD)/final.odb OUT_DEF=$(TOP_BUILD)/final.def \
+	  OUT_V=$(TOP_BUILD)/final.v OPEN_TCL=flow/stress_engine/open.tcl FILL_TAGS="L R SL" \
+	  openroad -no_init -exit flow/common/final.tcl
+
+top-gds: top-final
+	$(TOP_STAGE) --name gds --out $(TOP_BUILD)/final.gds \
+	  --in flow/common/gds.sh flow/common/stage.py $(TOP_BUILD)/final.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) \
+	  --log $(TOP_LOGS)/gds.log --quiet \
+	  -- env FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 flow/common/gds.sh \
+	  $(TOP_BUILD)/final.def stress_engine $(TOP_BUILD)/final.gds $(TOP_LEFS) -- $(TOP_GDS)
 
 # ----------------------------------------------------------------------------
 # Reports, picture and floorplan check

@@ -60,6 +60,16 @@ for {set stream 0} {$stream < 4} {incr stream} {
 }
 
 # ----------------------------------------------------------------------------
+# Stream 2 and 3 repeaters
+# ----------------------------------------------------------------------------
+# Streams 2 and 3 have about 300 um from pin to port buffer. Driven by the
+# port's BUFx4 that wire gives up to 650 ps of slew at the buffer against the
+# kit's 320 ps, so each input gets a repeater halfway.
+foreach stream {2 3} {
+  puts "trace_ports: [trace_ports::add_repeaters $stream BUFx4f_ASAP7_75t_L] repeaters on stream $stream"
+}
+
+# ----------------------------------------------------------------------------
 # scan_en tree
 # ----------------------------------------------------------------------------
 # Both modes hold scan_en by case analysis, so buffer_ports leaves it alone
@@ -83,13 +93,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # ECO budgets
 # ----------------------------------------------------------------------------
-# The base must already meet the ECO's port budgets on every port but
-# stream 3's, so repair works to those values. The SDC keeps the base ones.
-set core [at_mean_arrival core_clk]
-set_input_delay  {*}$core -max 556 [get_ports {req*_ready}]
-set_output_delay {*}$core -max 556 [get_ports {req*_valid req*_data[*]}]
-set_input_delay  {*}$core -max 611 [get_ports {trace0_* trace1_* trace2_*} -filter "direction == input"]
-set_output_delay {*}$core -max 611 [get_ports {trace0_ready trace1_ready trace2_ready}]
+source [file join [file dirname [info script]] eco_budgets.tcl]
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout

@@ -172,4 +172,43 @@ namespace eval trace_ports {
     }
     error "trace_ports: stream $stream does not fit its window"
   }
+
+  # --------------------------------------------------------------------------
+  # Repeaters
+  # --------------------------------------------------------------------------
+  # Puts a repeater on the wire from each input pin of the stream to its
+  # port buffer, halfway between the two, one per row from the bottom of
+  # the core. Both halves of the net are kept from repair.
+  proc add_repeaters {stream master} {
+    set block [block]
+    set cell [[ord::get_db] findMaster $master]
+    set rows [rows_by_height]
+    set index 0
+    foreach name [port_names $stream] {
+      set bterm [$block findBTerm $name]
+      set net [$bterm getNet]
+      lassign [input_cells $name] buffer
+      if {$buffer eq "NULL"} { error "$name has no port buffer" }
+      set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set x [expr {(([$pin xMin] + [$pin xMax]) / 2 + [lindex [$buffer getLocation] 0]) / 2}]
+      set row [lindex $rows $index 0]
+      set site [[$row getSite] getWidth]
+      set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site) * $site}]
+
+      set repeater [odb::dbInst_create $block $cell ${name}_repeater]
+      set half [odb::dbNet_create $block ${name}_repeated]
+      $net setDoNotTouch 0
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $half
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $half
+      $repeater setOrient [$row getOrient]
+      $repeater setLocation $x [[$row getBBox] yMin]
+      $repeater setPlacementStatus PLACED
+      $net setDoNotTouch 1
+      $half setDoNotTouch 1
+      incr index
+    }
+    return $index
+  }
 }

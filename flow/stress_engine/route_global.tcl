@@ -1,0 +1,72 @@
+# ============================================================================
+# route_global.tcl: top global route and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+open_stage $env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+set_dont_use [get_lib_cells $env(DONT_USE)]
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_budgets.tcl]
+
+# Trace port cells stay where they are while the rest is legalized.
+proc legalize {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      lappend held $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus FIRM }
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $env(REPORT_DIR)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $env(REPORT_DIR)/congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 5
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $env(REPORT_DIR)/congestion_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage $env(OUT_DB)
