@@ -125,5 +125,37 @@ $(addprefix flat-,$(FLAT_CASES)): flat-%:
 	  -top_spef $(TOP_RUN)/parasitics/$$spef.spef -slice_spef $(SLICE_RUN)/parasitics/$$spef.spef \
 	  -report $(OWN)/flat_$*.rpt -summary $(OWN)/flat_$*.md
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, netlist, SDC, extracted SPEF, abstract and a timing view for each
+# corner of both levels, in build/handoff. The slice's abstract and timing
+# views are the ones that the top was built with.
+HANDOFF   := build/handoff
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,$(2),$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+.PHONY: handoff
+handoff: slice-gds slice-views top-gds
+	mkdir -p $(HANDOFF)/shadow_slice $(HANDOFF)/stress_engine
+	cp build/shadow_slice/final.gds build/shadow_slice/final.v build/shadow_slice/shadow_slice.lef \
+	  build/shadow_slice/shadow_slice_*.lib constraints/shadow_slice/*.sdc $(HANDOFF)/shadow_slice/
+	cp build/stress_engine/final.gds build/stress_engine/final.v constraints/stress_engine/*.sdc \
+	  $(HANDOFF)/stress_engine/
+	env THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IN_DB=build/shadow_slice/final.odb \
+	  SDC=constraints/shadow_slice/func.sdc DESIGN=shadow_slice CORNER=SS OUT=$(HANDOFF)/shadow_slice \
+	  LIBS="$(call corner_libs,SS,RVT LVT) $(ASAP7_LIB)/fakeregfile_128x64.lib" \
+	  openroad -no_init -exit flow/common/handoff.tcl > $(HANDOFF)/shadow_slice.log
+	for corner in SS FF TT; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  env THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IN_DB=build/stress_engine/final.odb \
+	    SDC=constraints/stress_engine/func.sdc DESIGN=stress_engine CORNER=$$corner MODELS=1 \
+	    OUT=$(HANDOFF)/stress_engine \
+	    LIBS="$(call corner_libs,$$corner,LVT RVT SLVT) build/shadow_slice/shadow_slice_$$lower.lib" \
+	    openroad -no_init -exit flow/common/handoff.tcl > $(HANDOFF)/stress_engine_$$lower.log || exit 1; \
+	done
+
 clean:
 	rm -rf build/*

@@ -104,7 +104,10 @@ by their plusargs (verification.rst lists them).
        grow to about 920 um and miss 0.611 ns by about 120 ps.
      - High
      - Every trace port's buffer, input register and ready register stands at
-       the centre in both revisions, with only wire to the pins.
+       the centre in both revisions. Streams 0 and 1 have only wire to the
+       pins. Streams 2 and 3 have one repeater an input halfway, because the
+       bare 300 um gave 650 ps of slew (see below), and the ECO replaces
+       stream 3's repeaters on the new route.
      - Floorplan check of the placed top (trace buffers at the centre), base placement
        timed against the ECO budgets, ECO sign-off run
    * - 10
@@ -115,10 +118,19 @@ by their plusargs (verification.rst lists them).
      - ECO sign-off configuration, base timing against the ECO budgets
 
 The bench runs named above pass, and the floorplan check holds the
-trace buffers at the centre of the placed top (run T02, make top-check),
-which CI does not place. The four-state
-simulation, the ECO's sign-off configuration and its run are not written
-yet, so findings 3, 9 and 10 are covered only in part.
+trace buffers at the centre of the placed top (make top-check), which CI
+does not place. The four-state simulation (``scripts/xprop_sim.sh``)
+finds no unknown control output after reset, and fails on RTL copies with
+one reset removed (``tests/xprop_bad.sh``). The ECO's sign-off
+configuration and its run are not written yet, so findings 9 and 10 are
+covered only in part.
+
+The fix of finding 9 was revised once the top was placed with the kit's
+transition limit on every pin. The 300 um from the pins of streams 2 and
+3 to their buffers, driven by the port's BUFx4, gave up to 650 ps of slew
+at the buffers against the kit's 320 ps. One repeater halfway brings it
+under the limit. The ECO then has to take stream 3's repeaters out with
+its old pins, which counts against its 5% of changed instances.
 
 The budget review also noted, without a failing case, that the listed units
 may come to well under 26,000 cells a slice, and that the sizing parameter

@@ -128,12 +128,14 @@ M5         V       0.120        2.16         Over each macro, joined to M4
 M6         H       0.288        5.40         Straps and supply pins
 =========  ======  ===========  ===========  ==================================
 
-The static drop, fed over the M6 pins, is estimated at SS (0.63 V) with the
-timer's default activity and 0.6 mW in each macro. In run S04 the slice
-draws 7.97 mW, and the worst drop is 8.26 mV on VDD (1.31%) and 9.45 mV on
-VSS (1.50%), over the slice's share of 1.0%. At 32 entries and the smaller
-outline it was 0.61% and 0.49%, so the grid's pitch and its feed over the
-M6 pins are to be revised with the clock tree.
+Sign-off feeds the grid over the M6 pins and takes the power of its
+functional workload at the typical corner (0.7 V). For the routed slice
+(run S06) the worst static drop is 3.9 mV (0.56%), within the slice's
+share of 1.0%. The flow's own estimate at placement (run S04), made at SS
+with the timer's default activity and 0.6 mW in each macro, gave 1.31% on
+VDD and 1.50% on VSS. The two differ in corner, activity and feed, and
+the cause of the difference was not analysed further. The grid was not
+changed.
 
 6 Scan
 ======
@@ -162,7 +164,34 @@ out of the chains. The order is written to ``build/shadow_slice/scan_chains.txt`
 with one line per flop (chain, clock, position from ``scan_in``, instance
 as OpenDB names it, cell).
 
-7 Constraints
+7 Clock trees
+==============
+
+The trees are built on the placed database with a BUFx12f root and
+BUFx4, BUFx8 and BUFx12f in the tree. The clock wires are estimated on M5
+during the build, because the platform's default estimate is several
+times M5's resistance. The register files need 50 ps of hold at every
+input. Their clock pins (``rclk`` and ``wclk``) are taken off before the
+trees are built, and each register file is then fed from the port by a
+BUFx12f of its own beside its pins. The arrivals of the routed slice are
+listed below. They are the insertion delays that the slice's views state.
+
+=========================================  ==========  ==========
+Sinks                                      SS (ps)     FF (ps)
+=========================================  ==========  ==========
+Register files, core_clk                   45          22
+Registers, core_clk, latest                235         123
+Registers, ring_clk, latest                57          30
+=========================================  ==========  ==========
+
+The register files are thus clocked about 100 ps before the registers
+that write them at FF, which covers their hold without a buffer at any
+macro pin. Their write paths keep more than 300 ps of setup slack at SS,
+so the early clock costs nothing there. The 69 clock gates stand on a
+branch ahead of the registers, as the tree builder places them, and
+repair after the tree sizes the cells of their enable paths.
+
+8 Constraints
 =============
 
 ``constraints/shadow_slice/func.sdc`` and ``shift.sdc`` are in ps and fF.
@@ -196,27 +225,33 @@ its tree is buffered and the scan paths are timed at the core period.
 OpenSTA passes no clock through an ICG whose SE is held at 1, so the flow's
 shift timing holds SE at 0 on the gates. Sign-off reads the SDC as written.
 
-8 Running
+9 Running
 =========
 
 The targets are listed below. They run from the repository root, and
 ``THREADS`` (8 by default) sets the thread count of every tool.
 
-=======================  =====================================================
-Target                   Result
-=======================  =====================================================
-``slice-synth``          ``01_synth.odb``, ``01_synth.v``, ``01_synth_stat.txt``
-``slice-floorplan``      ``02_floorplan.odb``
-``slice-place``          Stages up to ``07_place.odb``
-``slice-report``         Slack, paths, area and drop of ``07_place.odb``
-``slice-ci``             Stages up to ``05_stitch.odb``, then the checks
-``slice-ci-faults``      Each check run on a planted fault
-``slice-picture``        ``shadow_slice_placed.png``
-``slice-runtimes``       Seconds and peak memory of each stage
-=======================  =====================================================
+========================  ====================================================
+Target                    Result
+========================  ====================================================
+``slice-synth``           ``01_synth.odb``, ``01_synth.v``, ``01_synth_stat.txt``
+``slice-floorplan``       ``02_floorplan.odb``
+``slice-place``           Stages up to ``07_place.odb``
+``slice-report``          Slack, paths, area and drop of ``07_place.odb``
+``slice-ci``              Stages up to ``05_stitch.odb``, then the checks
+``slice-ci-faults``       Each check run on a planted fault
+``slice-picture``         ``shadow_slice_placed.png``
+``slice-runtimes``        Seconds and peak memory of each stage
+``slice-cts``             Stages up to ``08_cts.odb``
+``slice-route``           Stages up to ``10_route.odb``
+``slice-final``           ``final.odb``, ``final.def``, ``final.v``
+``slice-gds``             ``final.gds``
+``slice-views``           Abstract and one timing view for each corner
+``slice-picture-routed``  ``shadow_slice_routed.png``
+========================  ====================================================
 
-9 Checks
-========
+10 Checks
+=========
 
 ``slice-ci`` reads ``05_stitch.odb`` once in each mode and fails on any of
 the problems listed below. ``slice-ci-faults`` plants each fault in a copy
@@ -236,8 +271,28 @@ supply         A supply pin on no net, or a         The VDD pin of one cell
                supply net that is not one grid      disconnected
 =============  ===================================  =============================
 
-10 Results
+11 Results
 ==========
 
-The results at placement are in the run table (runs/index.rst). Run S04,
-the first at 48 entries, met setup in func by 36.8 ps with ideal clocks.
+Every run is in the run table (runs/index.rst). The sign-off run of the
+routed slice (run S06, commit 0c710cd) passed every check. Its main
+figures are listed below, and all of them are the slice's rows of
+``runs/signoff.csv``.
+
+==================================  ==================
+Figure                              Run S06
+==================================  ==================
+Setup slack, func, SS               +25.2 ps
+Hold slack, FF                      +4.6 ps
+Setup slack, shift, SS              +310 ps
+Clock skew, latency                 43.8 ps, 335.8 ps
+Port skew                           20.2 ps
+Cell area                           2,612.8 um2
+Utilization (cells, taps, macros)   62.4%
+Static drop, worst rail             0.56%
+Power, func workload                23.9 mW
+Router and DRC violations           0
+==================================  ==================
+
+The power and drop include the register files only as far as their
+typical Liberty view states, so both are estimates.

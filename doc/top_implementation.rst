@@ -148,7 +148,43 @@ Leaf          BUFx4f          At most 24 loads each
 The spine nets are marked do-not-touch, because repair otherwise splices
 small buffers into them to isolate nearby loads.
 
-6 Flow stages
+6 Clock trees
+==============
+
+The slices' timing views carry their insertion delay as clock tree path
+arcs. The minimum is the register files' early branch (45 ps at SS) and
+the maximum the slice's registers (235 ps). Left to the stock builder, the
+slice pins were balanced to the minimum, so the slices' registers were
+clocked about 200 ps before the top's own. The clock tree stage therefore
+builds the trees in three steps.
+
+1. The slices' ``core_clk`` and ``ring_clk`` pins are taken off, and the
+   builder makes the trees of the top's registers and clock gates alone.
+2. Each clock reaches the eight slice pins through a binary tree of
+   BUFx12f in the south band, one buffer at the centre of the row, of
+   each half and of each quarter. The ring clock's pin is on the west
+   edge, so three repeaters carry it along the band to the tree's root.
+3. A slice's registers are clocked at its pin's arrival plus the slow
+   view's maximum insertion delay. One BUFx12f at a time is put ahead of
+   the earlier side, the slice tree or the roots of the top's own trees,
+   until that sum is within 8 ps of the mean arrival at the top's
+   registers at SS.
+
+The balance of the run of commit 3fab641 is listed below. Both clocks
+needed delay on the top's side, because the slice trees span 660 um.
+
+==========  ============  ==================  ====================  ==========
+Clock       Delay stages  Top registers (ps)  Slice registers (ps)  Side
+==========  ============  ==================  ====================  ==========
+core_clk    3             460.0               460.4                 Top
+ring_clk    14            475.7               480.8                 Top
+==========  ============  ==================  ====================  ==========
+
+At FF the slice pins arrive at 154 ps and the view states 123 ps inside,
+against a mean of 287 ps at the top's registers, so the balance holds
+within 10 ps there too.
+
+7 Flow stages
 =============
 
 Synthesis runs in ORFS with the slice as a black box described by its
@@ -188,7 +224,7 @@ The repair stage tightens the request and trace budgets of streams 0 to 2
 to the ECO's values (0.556 and 0.611 ns), so that the base meets them. The
 SDC keeps the base values.
 
-7 Floorplan check
+8 Floorplan check
 =================
 
 ``scripts/check_floorplan.py`` reads a level's placed database and flow

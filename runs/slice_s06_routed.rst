@@ -36,20 +36,20 @@ tracks. Detailed routing took 58 minutes and ten iterations from 6,025
 violations to none. Most of the early markers were end-of-line keep-outs
 on M2.
 
-=====================================  ===========  ===========
+=====================================  ============  ===========
 Figure                                 Global route  Sign-off
-=====================================  ===========  ===========
-Setup slack, func SS (ps)              +15.7        +25.2
-Hold slack, FF (ps)                    +10.0        +4.6
-Setup slack, shift SS (ns)             \-           +0.310
-Clock skew (ps)                        \-           43.8
-Clock latency (ps)                     \-           335.8
-Port skew (ps)                         \-           20.2
-Router violations                      \-           0
-DRC markers beyond a stock block       \-           0
-Static drop, worst rail                \-           0.56%
-Utilisation                            \-           62.4%
-=====================================  ===========  ===========
+=====================================  ============  ===========
+Setup slack, func SS (ps)              +15.7         +25.2
+Hold slack, FF (ps)                    +10.0         +4.6
+Setup slack, shift SS (ns)             \-            +0.310
+Clock skew (ps)                        \-            43.8
+Clock latency (ps)                     \-            335.8
+Port skew (ps)                         \-            20.2
+Router violations                      \-            0
+DRC markers beyond a stock block       \-            0
+Static drop, worst rail                \-            0.56%
+Utilisation                            \-            62.4%
+=====================================  ============  ===========
 
 The sign-off run failed on two items only. Its crossings check found the
 ring node's handshake and the static slice number unlisted, and its record

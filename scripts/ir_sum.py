@@ -32,7 +32,9 @@ def check_run(run, supply):
         fail(f"{path} has no ir check: {error!r}")
     if ir.get("status") not in ("pass", "fail"):
         fail(f"{path}: the ir check did not run (status {ir.get('status')})")
-    figures = ir.get("figures", {})
+    # A figure is a number, or a table whose value is the number.
+    figures = {name: value.get("value") if isinstance(value, dict) else value
+               for name, value in ir.get("figures", {}).items()}
     if not isinstance(figures.get("ir_drop_mv"), (int, float)) or not figures.get("ir_drop_pct"):
         fail(f"{path} lacks ir_drop_mv or a nonzero ir_drop_pct")
     used = figures["ir_drop_mv"] / 1000 / (figures["ir_drop_pct"] / 100)

@@ -28,7 +28,11 @@ proc legalize {} {
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# With the stock 25% held back, the south band overflowed by 2 to 3 tracks
+# a gcell on M2, M4 and M6 across the trace cluster (x = 380 um), so the
+# upper layers hold back 10%.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3-$max_routing_layer 0.10
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
@@ -51,7 +55,13 @@ global_route -end_incremental -congestion_report_file $env(REPORT_DIR)/congestio
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# With scan_en held at 0, hold repair after the clock tree left about 1,400
+# scan inputs failing by up to 73 ps (RSZ-0064). The slice's flow, which
+# frees scan_en, mended all of its own, so it is freed for hold repair.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -setup_margin 5
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $env(REPORT_DIR)/congestion_timing.rpt
