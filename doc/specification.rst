@@ -339,7 +339,8 @@ are on the south edge, the notices and run controls on the north edge, the
 ring and scan inputs on the west edge and their outputs on the east edge.
 
 The slice outline was derived from the first synthesis at 48 entries
-(run S04). It is listed below and is fixed at RTL freeze.
+(run S04) and is fixed at RTL freeze (section 7.3). Its derivation is
+listed below.
 
 =========================================  ===============================
 Item                                       Value
@@ -350,6 +351,9 @@ Core for 53% utilization                   6,108 um2
 Core chosen, on the 2.16 um grid           73.44 x 82.08 um = 6,028 um2
 Starting utilization                       53.7%
 Slice die (1.08 um margin)                 75.60 x 84.24 um
+Slice die area                             6,368.5 um2
+Utilization once routed (run S06)          62.4% with taps, tree and
+                                           hold buffers
 =========================================  ===============================
 
 7.2 Top
@@ -377,6 +381,7 @@ South band                                 about 21 um
 North band                                 about 25.8 um
 West and east margins                      about 62.6 um each
 Top die                                    786 x 131 um (6.0 to 1)
+Top die area                               102,966 um2
 =========================================  ===============================
 
 The notice bus carries about 240 issue-notice wires and 56
@@ -394,6 +399,23 @@ inputs has one repeater halfway. The ECO can move a cell no more than
 path to the west quarter. The ECO therefore takes stream 3's repeaters out
 with the pins that they serve and places new ones on the eastern route,
 within its 5% of changed instances.
+
+7.3 RTL freeze
+--------------
+
+The RTL is frozen at commit dc58644, the last commit that changed
+``rtl/`` or ``models/``. The routed slice signed off on it (run S06), and
+the top's runs since have called for no RTL change. From here on an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded with it. The two outlines are fixed with the RTL as targets,
+derived as above and listed below.
+
+=========================  ==================  ===============
+Level                      Die (um)            Area (um2)
+=========================  ==================  ===============
+``shadow_slice``           75.60 x 84.24       6,368.5
+``stress_engine``          786 x 131           102,966
+=========================  ==================  ===============
 
 8 Layers and power
 ==================

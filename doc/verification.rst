@@ -139,14 +139,14 @@ choice.
 ==========
 
 Sign-off measures line and branch coverage over all runs together against
-a bar of 90%. The figures of the coverage runs at commit 7028fa1 are listed
-below.
+a bar of 90%. The figures are listed below, for the slice from its
+sign-off run S06 and for the top from a coverage run at commit 707204a.
 
 =============  ===========================  ===========================
 Level          Lines                        Branches
 =============  ===========================  ===========================
-shadow_slice   301 of 303 (99.3%)           118 of 120 (98.3%)
-stress_engine  602 of 608 (99.0%)           242 of 247 (98.0%)
+shadow_slice   301 of 301 (100%)            118 of 119 (99.2%)
+stress_engine  602 of 602 (100%)            242 of 244 (99.2%)
 =============  ===========================  ===========================
 
 The default arms of the ring node's, request agent's and run control's
@@ -176,9 +176,34 @@ The cases listed below are not tested yet.
   slot, row and kind that delays an expiry by one cycle goes unseen.
 * A core reset shorter than the ring node's handshake during an access,
   because the datasheet does not say when an access begins.
-* Scan shift, which is a script of its own after the chains are stitched.
 
-7 Protocol models
+7 Scan shift and unknown states
+===============================
+
+``scripts/scan_shift.py`` builds a Verilator model of a level's final
+netlist, cut down to the cone of the scan paths, with cell models made
+from the kit's Liberty at run time. It shifts a flush pattern and a
+random sequence through every chain with ``scan_en`` high and both clocks
+at 10 ns, and checks that each chain's output is its input delayed by
+exactly the listed number of stages, with the polarity that the listed
+cells and the inverters on the path give. It runs the model from two
+random start states, so that any output bit that differs between them
+counts as unknown, and fails on a net with two drivers in the cone. On
+the routed slice of run S06 all four chains pass (1,016, 1,016, 1,016 and
+102 stages) in 24 s. ``tests/scan_shift_bad.sh`` bypasses one stage of
+chain 1 and leaves one scan input of chain 2 open, and both are caught.
+
+``scripts/xprop_sim.sh`` runs ``tb/xprop/xprop_tb.sv``, a short bench of
+its own, on the RTL in Icarus with every register starting unknown. It
+holds both resets for four ring_clk edges, then arms a run over the ring
+and drives requests and trace records for about 2.3 us, and fails on the
+first unknown control output (``reqK_valid``, ``traceK_ready``,
+``err_trigger``, ``ring_out_valid``), or an unknown data output while
+its valid is high. It passes in 12 s. ``tests/xprop_bad.sh`` removes the
+reset of one register behind each of four outputs in copies of the RTL,
+and each copy fails on that output.
+
+8 Protocol models
 =================
 
 Two Murphi models (protocol_models.rst) were checked before the RTL: the

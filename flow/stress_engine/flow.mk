@@ -3,6 +3,8 @@
 # ============================================================================
 
 TOP_THREADS   ?= 8
+# Detailed routing has the machine to itself at the end of the flow.
+TOP_ROUTE_THREADS ?= 14
 TOP_BUILD     ?= build/stress_engine
 TOP_RTL       ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 TOP_FUNC_SDC   = constraints/stress_engine/func.sdc
@@ -100,7 +102,7 @@ top-cts: top-place
 
 top-route: top-cts
 	$(call top_stage,12_route_global,route_global.tcl,11_cts,flow/stress_engine/eco_budgets.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC) REPORT_DIR=$(TOP_REPORTS))
-	$(call top_stage,13_route,route_detail.tcl,12_route_global,,REPORT_DIR=$(TOP_REPORTS))
+	$(call top_stage,13_route,route_detail.tcl,12_route_global,,REPORT_DIR=$(TOP_REPORTS) THREADS=$(TOP_ROUTE_THREADS))
 
 top-final: top-route
 	$(TOP_STAGE) --name final --out $(TOP_BUILD)/final.odb --out $(TOP_BUILD)/final.def --out $(TOP_BUILD)/final.v \

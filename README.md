@@ -13,9 +13,14 @@ over eight copies of one hardened partition (`shadow_slice`).
 
 ![Placed stress_engine with its eight slices, run T02](runs/stress_engine_placed.png)
 
-The design is not signed off. It has been placed at both levels. Clock
-trees, routing, GDS and the full sign-off runs are the next work, and every
-open item is listed in `signoff/pending`.
+The design is not signed off. The slice (`shadow_slice`) is routed to GDS
+and passes its full sign-off run (run S06). The top has its clock trees
+balanced against the slices and is being routed. Every open item is
+listed in `signoff/pending`.
+
+The RTL is frozen at commit dc58644, and both outlines are fixed with it
+(specification.rst, section 7.3). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -24,7 +29,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | placed WNS +32.5 ps, TNS 0 (ideal clocks) | S05 |
+| Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup +25.2 ps, hold +4.6 ps at FF, routed and extracted | S06 |
 | Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | placed WNS +22.1 ps, TNS 0 (ideal clocks) | T03 |
 | Scan shift | 100 MHz | placed WNS +5.09 ns at the top | T02 |
 | Hold | at FF | +14.9 ps at the top with ideal clocks; no clock tree yet | T03, pending |
@@ -41,10 +46,11 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Slice starting utilization | 53% | 53.7% (58.8% placed) | S05 |
 | Strip | about 6:1, slices in one row, channels at most 10 um | 786 x 131 um (6.0:1), 8 um channels | T02 |
 | Routing layers | slice M1 to M6, top M7, power M8 and M9 | flow settings, held by the floorplan check | S05, T02 |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 1.31% VDD, 1.50% VSS (estimate, default activity); top not yet run | S04, pending |
-| SLVT share | at most 25% at each level | slice 0% | S04 |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.56% (sign-off); top not yet run | S06, pending |
+| SLVT share | at most 25% at each level | slice 0% | S06 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 19, top 29 and 19 | CI run of commit 58d8317 |
-| DRC, LVS, antennas | no errors | not yet routed | pending |
+| DRC, LVS, antennas | no errors | slice: no DRC marker beyond a stock block; lvs passes as a trace of metal to the cells' pins (the kit has no device deck); the kit has no antenna rules; top not yet run | S06 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (27 checks) | S06 |
 
 Figures that rest on the SRAM macro's typical-only timing view are estimates.
 
@@ -76,6 +82,21 @@ Other targets:
 | `make slice-views` | The slice's abstract and timing views for the top |
 | `make top-place` | The top from synthesis to detailed placement |
 | `make top-check-test` | The floorplan check against damaged copies of the placed top |
+| `make slice-gds`, `make top-gds` | Each level routed, filled and streamed to GDS |
+| `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, then the own scripts below |
+| `make handoff` | GDS, netlist, SDC, SPEF, abstract and timing views of both levels in `build/handoff` |
+
+The sign-off command does not measure everything that the requirements
+ask for, so `make signoff` also runs the project's own scripts, each of
+which has a test that shows it failing on a damaged input:
+
+| Script | Checks | Test |
+|---|---|---|
+| `scripts/scan_shift.py` | Patterns shifted through every scan chain of both levels at gate level | `tests/scan_shift_bad.sh` |
+| `scripts/xprop_sim.sh` | Four-state Icarus run, no control output unknown after reset | `tests/xprop_bad.sh` |
+| `scripts/flat_timing.tcl` | Flat setup and hold across both levels in sta, both corners and modes, and clock skew across the hierarchy (at most 100 ps) | `tests/own_checks_bad.sh` |
+| `scripts/ir_sum.py` | Static drop of slice and top added per rail (at most 3%) | `tests/own_checks_bad.sh` |
+| `scripts/level_stats.py` | SLVT share (at most 25% a level), utilization, total placed cells and macros | `tests/own_checks_bad.sh` |
 
 `build/` holds every result and is made from the committed files alone.
 
