@@ -27,4 +27,5 @@ S06   slice   sign-off    0c710cd    +25.2     0          +4.6       0          
 T01   top     placement   tree       -159.1    -9,012.9   -1.9       \-          \-     \-           top_t01_scan_enable.rst
 T02   top     placement   tree       +26.0     0          +15.3      \-          \-     4,209.3      top_t01_scan_enable.rst
 T03   top     placement   5f85d3d    +22.1     0          +14.9      \-          \-     \-           top_t01_scan_enable.rst
+T04   top     global rt.  707204a    -122.0    -1,542.6   -42.5      0           \-     5,177        top_t04_clock_tree.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================
