@@ -35,6 +35,10 @@ def widen_channel(block):
 
 def move_trace_buffer(block):
     buffer = block.findBTerm("trace3_valid").getNet().getITerms()[0].getInst()
+    # Stream 3's inputs reach their port buffer through a repeater.
+    if buffer.getName().endswith("_repeater"):
+        output = [iterm for iterm in buffer.getITerms() if iterm.isOutputSignal()][0]
+        buffer = [iterm for iterm in output.getNet().getITerms() if iterm.isInputSignal()][0].getInst()
     x, y = buffer.getLocation()
     place(buffer, x - micron(block, 100.0), y)
 
