@@ -133,6 +133,11 @@ top-picture: top-place
 	env IN_DB=$(TOP_BUILD)/10_place.odb PICTURE=$(abspath $(TOP_BUILD))/stress_engine_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/stress_engine/picture.tcl
 
+.PHONY: top-picture-routed
+top-picture-routed: top-final
+	env IN_DB=$(TOP_BUILD)/final.odb PICTURE=$(abspath $(TOP_BUILD))/stress_engine_routed.png WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/stress_engine/picture.tcl
+
 top-check: top-place
 	openroad -python -exit scripts/check_floorplan.py --level stress_engine \
 	  --db $(TOP_BUILD)/10_place.odb

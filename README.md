@@ -15,8 +15,10 @@ over eight copies of one hardened partition (`shadow_slice`).
 
 The design is not signed off. The slice (`shadow_slice`) is routed to GDS
 and passes its full sign-off run (run S06). The top has its clock trees
-balanced against the slices and is being routed. Every open item is
-listed in `signoff/pending`.
+balanced against the slices and routes globally with no overflow (run
+T04), but misses setup by 122 ps and hold by 42.5 ps there, and its
+detailed routing has not yet finished (run T05). No sign-off run of the
+top has been made. Every open item is listed in `signoff/pending`.
 
 The RTL is frozen at commit dc58644, and both outlines are fixed with it
 (specification.rst, section 7.3). A later RTL change needs a reason from a
@@ -30,10 +32,10 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup +25.2 ps, hold +4.6 ps at FF, routed and extracted | S06 |
-| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | placed WNS +22.1 ps, TNS 0 (ideal clocks) | T03 |
+| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | global route WNS -122.0 ps, TNS -1,542.6 ps, with the clock tree | T04, pending |
 | Scan shift | 100 MHz | placed WNS +5.09 ns at the top | T02 |
-| Hold | at FF | +14.9 ps at the top with ideal clocks; no clock tree yet | T03, pending |
-| Clock skew across the hierarchy | at most 100 ps | not yet measured | pending |
+| Hold | at FF | slice +4.6 ps (sign-off); top -42.5 ps at global route | S06, T04, pending |
+| Clock skew across the hierarchy | at most 100 ps | slices' registers balanced to the top's mean within 5 ps at SS (tree stage); flat measurement not yet run | T04, pending |
 | Port budgets, base | req 0.444, trace 0.500, err_trigger 0.556 ns | met in T02's WNS | T02 |
 | Port budgets, ECO values at base pins | req 0.556, trace 0.611 ns | least slack +36.5 ps (`req*_ready`) | T02 |
 | Events checked | at least 3,960 per 1,000 cycles | 4,000 | bench `workload`, dc58644 |
