@@ -192,6 +192,9 @@ counts as unknown, and fails on a net with two drivers in the cone. On
 the routed slice of run S06 all four chains pass (1,016, 1,016, 1,016 and
 102 stages) in 24 s. ``tests/scan_shift_bad.sh`` bypasses one stage of
 chain 1 and leaves one scan input of chain 2 open, and both are caught.
+On the routed top of run T05, with the slice's netlist in each of the
+eight slices, all seven chains pass (8,128, 8,128, 8,128, 816, 2,243,
+2,242 and 103 stages) in 111 s.
 
 ``scripts/xprop_sim.sh`` runs ``tb/xprop/xprop_tb.sv``, a short bench of
 its own, on the RTL in Icarus with every register starting unknown. It

@@ -28,4 +28,5 @@ T01   top     placement   tree       -159.1    -9,012.9   -1.9       \-         
 T02   top     placement   tree       +26.0     0          +15.3      \-          \-     4,209.3      top_t01_scan_enable.rst
 T03   top     placement   5f85d3d    +22.1     0          +14.9      \-          \-     \-           top_t01_scan_enable.rst
 T04   top     global rt.  707204a    -122.0    -1,542.6   -42.5      0           \-     5,177        top_t04_clock_tree.rst
+T05   top     sign-off    707204a    -194.7    -6,096     -43.0      0           \-     5,040        top_t05_routed.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

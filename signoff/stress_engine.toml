@@ -45,6 +45,24 @@ stage  = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
 # ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+# Agent K's flits carry K in the tag (bits 7:5) and in the token's top bits
+# (63:61, zero for RD and FL), so the bits of K that are 0, and the whole
+# agent field of the tag, never change.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "req0_data[5]", "req0_data[6]", "req0_data[7]", "req1_data[5]", "req1_data[6]", "req1_data[7]",
+  "req2_data[5]", "req2_data[6]", "req2_data[7]", "req3_data[5]", "req3_data[6]", "req3_data[7]",
+  "req4_data[5]", "req4_data[6]", "req4_data[7]", "req5_data[5]", "req5_data[6]", "req5_data[7]",
+  "req6_data[5]", "req6_data[6]", "req6_data[7]", "req7_data[5]", "req7_data[6]", "req7_data[7]",
+  "req0_data[61]", "req0_data[62]", "req0_data[63]", "req1_data[62]", "req1_data[63]", "req2_data[61]",
+  "req2_data[63]", "req3_data[63]", "req4_data[61]", "req4_data[62]", "req5_data[62]", "req6_data[61]",
+]
+reason = "the agent's number, fixed by its position, in the flit's tag and token"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]

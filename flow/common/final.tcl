@@ -15,7 +15,18 @@ foreach tag $env(FILL_TAGS) {
   lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 filler_placement $fillers
+
+# global_connect passes over cells marked do-not-touch, such as the top's
+# scan_en spine, so the mark is lifted while it runs.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
