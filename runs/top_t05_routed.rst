@@ -70,7 +70,8 @@ Three of the misses have a cause that is already clear. The scan_en spine
 buffers are marked do-not-touch, and global_connect passes over such
 cells, so the final stage now lifts the mark while it connects the
 supplies. The constant flit bits are by design and are listed under
-``[[allow]]``. The repeaters of streams 2 and 3 are named after their
+``[[allow]]``, and a structure run with that entry (``--only structure``)
+passes. The repeaters of streams 2 and 3 are named after their
 bit (``trace2_data[66]_repeater``), and extraction does not match those
 names, which leaves their nets without parasitics and stops power and
 drop analysis. They need names without brackets, which reruns the top
