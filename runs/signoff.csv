@@ -18,3 +18,21 @@ shadow_slice,setup_slack_ns,0.025156
 shadow_slice,synth_cells,14713
 shadow_slice,timed_endpoints,13272
 shadow_slice,wire_length_um,98542.4
+stress_engine,bench_cycles,26568
+stress_engine,bench_events_per_kcycle,4000
+stress_engine,bench_events_per_kcycle_uniform,3694
+stress_engine,bench_one_slice_per_kcycle,1000
+stress_engine,bench_trigger_latency_cycles,8
+stress_engine,bench_two_slices_per_kcycle,1861
+stress_engine,cell_area_um2,5039.49
+stress_engine,core_area_um2,100947
+stress_engine,die_area_um2,102966
+stress_engine,excepted_endpoints,3304
+stress_engine,exceptions,10
+stress_engine,hold_slack_ns,-0.043
+stress_engine,max_delays_ns,11.111
+stress_engine,period_ns,1.111
+stress_engine,setup_slack_ns,-0.194677
+stress_engine,synth_cells,24031
+stress_engine,timed_endpoints,24992
+stress_engine,wire_length_um,601433

@@ -35,8 +35,9 @@ Stage             Seconds  Stage             Seconds
 13_route          6,216    final and gds     113
 ================  =======  ================  =======
 
-The sign-off run's results are given below, check by check, as far as
-they are known.
+The sign-off run ended in SIGNOFF FAIL with 20 checks passed. Its
+results are listed below, check by check, and its figures are the top's
+rows of ``runs/signoff.csv``.
 
 ==============  =======  =====================================================
 Check           Result   Figure or first item
@@ -64,6 +65,15 @@ slack           fail     setup -194.7 ps (183 endpoints), hold -43.0 ps at
 corners         pass
 power, ir       error    the parasitics do not fit the layout (net
                          trace2_data\[66\]_repeater not found)
+clocks          fail     port register skew 140.1 ps against 55.6 ps at
+                         SS, clock pin slew up to 184.8 ps at TT
+constrained,    pass
+sdc,
+exceptions
+routing         pass     601,433 um of signal wire, no router violation
+drc             pass     no marker beyond the 21 rules that stock blocks
+                         break, on 222 of 1,106 windows
+levels, goals   pass
 ==============  =======  =====================================================
 
 Three of the misses have a cause that is already clear. The scan_en spine

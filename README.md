@@ -16,9 +16,10 @@ over eight copies of one hardened partition (`shadow_slice`).
 The design is not signed off. The slice (`shadow_slice`) is routed to GDS
 and passes its full sign-off run (run S06). The top has its clock trees
 balanced against the slices and is routed to GDS with no router violation
-(runs T04 and T05). Its first sign-off run (run T05) misses setup by
-195 ps, hold by 43 ps and the transition limit at 287 pins, and its power
-and drop analysis does not run yet. Every open item is listed in
+(runs T04 and T05). Its first sign-off run (run T05) passes routing and
+DRC but misses setup by 195 ps, hold by 43 ps, the skew at its port
+registers and the transition limit at 287 pins, and its power and drop
+analysis does not run yet. Every open item is listed in
 `signoff/pending` with its figure.
 
 The RTL is frozen at commit dc58644, and both outlines are fixed with it
@@ -54,7 +55,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 19, top 29 and 19 | CI run of commit 58d8317 |
 | DRC, LVS, antennas | no errors | slice: no DRC marker beyond a stock block, lvs passes as a trace of metal to the cells' pins (the kit has no device deck); top: lvs finds 1,216 n-wells without a tap; the kit has no antenna rules | S06, T05, pending |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (27 checks) | S06 |
-| Sign-off, top | SIGNOFF PASS | fails structure (since listed under `[[allow]]`), grid, lvs, electrical, parasitics, slack; power and ir do not run | T05, pending |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed (routing and DRC among them); fails structure (since listed under `[[allow]]`), grid, lvs, electrical, parasitics, clocks, slack; power and ir do not run | T05, pending |
 | Scan shift through every chain | all chains | all 7 chains of the routed top pass (8,128, 8,128, 8,128, 816, 2,243, 2,242, 103 stages) | T05 |
 
 Figures that rest on the SRAM macro's typical-only timing view are estimates.
