@@ -116,7 +116,8 @@ Bits       Field       Value
 8:3        tile        Core tile at which the event took place
 9          tagged      The event belongs to an agent's transaction
 15:10      tag         Agent number (bits 15:13) and slot (bits 12:10)
-31:16      token       Data token read or written (completions only)
+31:16      token       Data token read or written by a completion, or
+                       taken by a snoop (section 3.4), otherwise zero
 71:32      line        Line address (section 3.3)
 =========  ==========  ===================================================
 
@@ -163,9 +164,15 @@ Code   Kind          State change
 4      BACK_INV      Clear sharer t. If t is the owner, clear owned
 5      CMP_RD        Read completion. Token is the value read
 6      CMP_WR        Write completion. Token becomes the committed token,
-                     and the data check starts
+                     and the data check starts, unless a snoop has taken
+                     the write's data (section 5.3)
 7      CMP_FL        Flush completion
 =====  ============  ======================================================
+
+A snoop (codes 2 to 4) with a nonzero token also commits that token and
+starts the data check. The home reports a token on a snoop when it takes
+the data of a writeback that is still in flight from the snooped tile, so
+the write is committed at the point where the home has its data.
 
 A completion (codes 5 to 7) is checked as in section 5. A completion with
 tagged high belongs to the agent transaction of its tag. CMP_RD belongs to
@@ -178,9 +185,11 @@ models (protocol_models.rst) show a false error for each rule broken.
    by SNOOP_INV or BACK_INV. There is no other kind that clears a sharer,
    so an unreported drop is a false single-writer error at the next
    exclusive grant's completion.
-2. The CMP_WR of a writeback that crossed an invalidation comes before any
-   later GRANT_E of its line. Otherwise the committed token goes back to an
-   older value and the next read gives a false data-value error.
+2. A snoop that takes the data of a writeback in flight carries the
+   writeback's token. The home may complete the overtaken writeback at
+   any later point, even after other writes to the line. Without the
+   token its CMP_WR would commit an older value, and the next read would
+   give a false data-value error.
 3. Only the agents write tracked lines. An untagged write has no table
    entry, so a read that crosses it gives a false data-value error.
 
@@ -272,7 +281,8 @@ or to a read-only register, completes with status 3.
 4.1 Run control
 ---------------
 
-The engine has three run states. After a core reset it is idle.
+The engine has three run states. After a core reset it is draining, and
+then idle (section 8.1).
 
 ===========  ================================================================
 State        Behaviour
@@ -295,7 +305,12 @@ idle every agent frees all its slots and every slice empties its in-flight
 table without notices.
 
 The slices see the run state on their ``armed`` input, which is high while
-armed or draining.
+armed or draining, except in the drain that follows a core reset.
+
+DRAIN_LIMIT must cover the die's longest completion, so that no record of
+a transaction can arrive after the drain time. A record that comes later
+than that, after the next arming, is an unmatched completion or completes
+a new transaction with the same tag.
 
 4.2 Request agents
 ------------------
@@ -397,7 +412,8 @@ Class   Name               Raised when
                            The state change is still made, and the row
                            keeps its first stream
 4       age                An in-flight entry reaches the age limit. The
-                           entry is freed and its completion notice sent
+                           entry stays in the table until its completion
+                           (section 5.3)
 5       unmatched          A tagged completion whose agent has no entry
                            with that slot, row and a matching opcode. No
                            notice is sent
@@ -418,16 +434,23 @@ opcode and token. A matching tagged completion frees the entry at the edge
 after the record's table match, so a repeated completion of the same tag
 finds no entry. The completion notice follows in stage S4.
 
+A snoop with a nonzero token marks every RFO or WB entry on its row with
+that token as taken, at the same edge at which a completion would free
+it. A CMP_WR that matches a taken entry frees it, sends its notice and is
+checked against its own token, but leaves the committed token and the
+data check as they are, because the home took the write's data at the
+snoop. An issue notice clears the mark of the entry that it writes.
+
 Every entry ages by one for every 16 cycles that it is valid, and its age
-stops at AGE_LIMIT. An entry whose age has reached AGE_LIMIT (not zero) is
-freed with an age error. At most one entry expires in a cycle, and the
-order among entries that reach the limit together is free. An entry that a
-record matches in the same cycle is freed by the record and does not
-expire. When the pipeline sends a completion notice in the cycle in which
-an entry expires, the expiry's notice follows one cycle later. A late
-completion of an expired entry is an unmatched completion, unless the
-agent has reused the slot for a new transaction on the same row, which it
-then completes.
+stops at AGE_LIMIT. An entry whose age has reached AGE_LIMIT (not zero)
+raises one age error and is marked expired. It is not freed and sends no
+notice, so its agent keeps the slot and the tag. At most one entry expires
+in a cycle, and the order among entries that reach the limit together is
+free. An entry that a record matches in the same cycle is freed by the
+record and does not expire. An expired entry takes part in every match
+like any other and never expires again. Its late completion frees it and
+sends the notice without an unmatched error. Otherwise it stays until
+the table is emptied on entry to idle.
 
 5.4 Meeting on one line or resource
 -----------------------------------
@@ -447,8 +470,11 @@ Issue notice and record of its transaction     Notice is in the table first
 in the same cycle                              (section 6.2)
 Issue notices of eight agents in one cycle     All written, one partition
                                                each
-Completion notice and age expiry in one cycle  Completion first, expiry
-                                               one cycle later
+Snoop that takes a writeback's data, then the  Snoop commits the token,
+writeback's CMP_WR                             completion only frees its
+                                               entry
+Completion and age expiry of one entry in one  Completion frees the entry,
+cycle                                          no age error
 Trigger clear and error pulse in one cycle     Trigger stays high
 Ring request to a busy node                    Dropped
 Configuration write while not idle             Refused, status 1
@@ -595,25 +621,42 @@ first class is the lowest class that the record raised.
 8.1 Core reset alone
 --------------------
 
-`core_rst_n` is asynchronous at the top. While it is low, and from the
-edge at which it falls, `reqK_valid` and `traceK_ready` are low, so no
-transfer takes place at either interface. A transfer at the edge that
-coincides with the fall of `core_rst_n` is not defined (the setup window
-of the reset's gate). After `core_rst_n` rises, the top's core logic
-leaves reset first and the slices one edge later. `traceK_ready` rises
-within 8 edges of the rise of `core_rst_n`, and only once every slice is out
-of reset. A record offered in the first cycle in which `traceK_ready` is
-high is taken and handled like any other.
+`core_rst_n` is asynchronous at the top and is synchronized by two
+`core_clk` flops, so both its fall and its rise take effect at clock
+edges. It must be held low for at least two `core_clk` cycles, with the
+clock running. Counting edge 1 as the first edge at which the
+synchronizer samples the low level, the steps are listed below.
 
-A core reset clears the run state to idle, every row to unknown, every
-in-flight table and agent slot, the counters, the error capture and
-`err_trigger`. Configuration registers return to their reset values. The
-ring keeps running. A ring request to a node in core reset gets status 2.
+=====  ================================================================
+Edge   Step
+=====  ================================================================
+3      `reqK_valid` and `traceK_ready` fall, each from a register. A
+       transfer at edge 3 or earlier still takes place normally
+4      The top's core logic takes reset
+5      The slices take reset
+=====  ================================================================
 
-Records of transactions issued before the reset may still arrive. They
-are dropped while idle. A record that arrives after arming with a tag of
-an old transaction is an unmatched completion, so the controller arms only
-after the trace network has gone quiet.
+No port output follows `core_rst_n` without a clock edge, so a running
+neighbour never sees a port change inside its setup window. Counting
+edge 1 as the first edge at which the synchronizer samples the high level
+after the reset, the top's core logic leaves reset after edge 3, the
+slices after edge 4, and `reqK_valid` and `traceK_ready` may rise from
+edge 5. A record offered in the first cycle in which `traceK_ready` is
+high is taken and handled like any other. After power-up the port
+outputs are unknown until edge 3 of the first reset.
+
+A core reset clears every row to unknown, every in-flight table and agent
+slot, the counters, the error capture and `err_trigger`. Configuration
+registers return to their reset values. The ring keeps running. A ring
+request to a node in core reset gets status 2.
+
+Records of transactions issued before the reset may still arrive. The run
+state therefore leaves reset as draining, with the slices' ``armed`` input
+low, and becomes idle after DRAIN_LIMIT cycles (4095 from reset), whether
+or not any agent appears busy. The slices drop every record in that time
+and count it in DROPPED. Configuration writes and arming are refused with
+status 1 until the state is idle, so no new transaction can take the tag
+of one that the die may still complete.
 
 8.2 Ring reset alone
 --------------------

@@ -122,7 +122,9 @@ macro's read and write of one row in one cycle give undefined data.
 3.4 Run control
 ---------------
 
-The engine is idle after a core reset. Configuration is written while idle.
+The engine drains for DRAIN_LIMIT cycles after a core reset, because the
+die may still complete transactions that the reset made the agents forget,
+and is then idle. Configuration is written while idle.
 Arming clears every row to unknown and every in-flight table, and starts
 the agents. Disarming stops new issues and lets outstanding transactions
 complete (draining) until every agent is empty or the drain time has
@@ -164,7 +166,8 @@ Unit                   Function
 =====================  ==========================================================
 ``slice_ingress``      Event register from the slice bus, field decode
 ``inflight_table``     INFLIGHT_ENTRIES entries in eight agent partitions,
-                       written by notices, freed by completions or on age,
+                       written by notices, freed by completions, marked
+                       on age and when a snoop takes a write's data,
                        matched by tag and by row
 ``row_state``          256 row-known flops, cleared by reset and by arming
 ``state_pipeline``     SRAM read, the two bypass sources, state change,
@@ -302,17 +305,22 @@ up and the read data held while the acknowledge is up.
 6.2 Resets
 ----------
 
-The top synchronizes each raw reset once and sends a registered,
-synchronous copy to every slice, so every unit leaves reset in a known
+The top synchronizes each raw reset and sends a registered, synchronous
+copy to every slice, so every unit enters and leaves reset in a known
 cycle and both resets are synchronous inputs at the slice. Logic flops use
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
-Only the reset synchronizers use ``DFFASRHQNx1``, and they are in no chain.
+The ring reset's synchronizer uses ``DFFASRHQNx1`` and is in no chain.
+`core_rst_n` is synchronized by two plain flops, so it asserts at a clock
+edge too.
 
-Each request and trace group has a local reset synchronizer whose output
-asserts asynchronously and gates `reqK_valid` and `traceK_ready` at the
-pins. Both outputs therefore fall in the cycle in which `core_rst_n` falls
-and stay low until every slice is out of reset. The behaviour of each
-domain's reset alone is given in interface.rst, section 8.
+No asynchronous reset reaches an output port. Each request port and trace
+stream has a port-open register beside its ready or valid register, and
+the port's `reqK_valid` or `traceK_ready` is the AND of the two. On a core
+reset the port-open registers fall one edge before the top's logic takes
+reset, so a running neighbour sees the port close at a clock edge and no
+transfer is accepted by logic in reset. They rise only once every slice
+is out of reset. The cycle of each step is given in interface.rst,
+section 8.
 
 6.3 Scan
 --------
@@ -390,8 +398,8 @@ horizontal M4 and M6 tracks. The busiest cross-section of the south band,
 just east of the centre, carries about 400 wires against about 700
 horizontal tracks.
 
-Every trace port's buffer, input register and ready register stands at the
-centre beside the router. Streams 0 and 1 have only wire between pin and
+Every trace port's buffer, input register, ready register and port-open
+register stands at the centre beside the router. Streams 0 and 1 have only wire between pin and
 buffer. Streams 2 and 3 have about 300 um, which the port's BUFx4 would
 drive with up to 650 ps of slew against the kit's 320 ps, so each of their
 inputs has one repeater halfway. The ECO can move a cell no more than
@@ -451,7 +459,10 @@ every other port         both    40% of the period           40%
 =======================  ======  ==========================  ================
 
 Minimum delays are 0. Every port is driven by ``BUFx4_ASAP7_75t_R`` and
-loaded with 5 fF. The ready budgets follow the data budgets, because the
+loaded with 5 fF. Budgets count from the mean clock arrival at the
+registers, and every register on a port path is held within 5% of the
+period (55.6 ps) of that mean, so a port path is charged with its
+register's skew but not with the clock's insertion delay. The ready budgets follow the data budgets, because the
 requirements give one budget per interface. The base revision is also
 timed against the ECO's values (0.556 ns on `req*` and 0.611 ns on
 `trace*`), and meets them on every port except stream 3's.
@@ -492,7 +503,12 @@ SLVT cap, and its netlist stays equivalent to the frozen RTL.
 The base revision therefore keeps stream 3's port buffers, input register
 and ready register at the centre. Its wires grow from about 300 um to about
 375 um, which gives about 740 ps of input arrival at the slow corner in the
-base and about 920 ps in the ECO, against 1.111 - 0.033 ns less setup. The
+base and about 920 ps in the ECO, against 1.111 - 0.033 ns less setup.
+In the other direction `trace3_ready` leaves its register at the centre
+and has 1.111 - 0.611 - 0.033 = 0.467 ns, less the register's skew from
+the mean (at most 55.6 ps), for clock to output (about 45 ps), the
+port-open AND gate (about 20 ps) and the same 375 um of repeated wire
+(about 310 ps). The ECO's sign-off times this path. The
 south band east of the centre keeps at least 80 free horizontal tracks and
 sparse rows for the ECO's repeaters.
 
