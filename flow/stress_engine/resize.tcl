@@ -25,6 +25,49 @@ foreach bterm [$block getBTerms] {
 buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell for many constant pins across the die, such
+# as the agent numbers in the request flits and the slice numbers, and its
+# net had 4.5 ns of slew. Every load gets a tie cell of its own at its pin,
+# which detailed placement then legalizes.
+set tie_count 0
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    lappend pins $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lappend pins $bterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach {pin x y} $pins {
+    set tie [odb::dbInst_create $block [$inst getMaster] tie_$tie_count]
+    set tied [odb::dbNet_create $block tied_$tie_count]
+    $pin disconnect
+    $pin connect $tied
+    [$tie findITerm [[$output getMTerm] getName]] connect $tied
+    $tie setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}] \
+      [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+    $tie setPlacementStatus PLACED
+    incr tie_count
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "tie cells: $tie_count, one at each constant pin"
+
+# ----------------------------------------------------------------------------
 # Trace port buffers
 # ----------------------------------------------------------------------------
 # Each buffer takes the slot left free beside its register or ready gate.

@@ -195,8 +195,11 @@ namespace eval trace_ports {
       set site [[$row getSite] getWidth]
       set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site) * $site}]
 
-      set repeater [odb::dbInst_create $block $cell ${name}_repeater]
-      set half [odb::dbNet_create $block ${name}_repeated]
+      # Bus brackets would make escaped names, which parasitic extraction
+      # does not match, so the bit goes into the name with an underscore.
+      set base [string map {[ _ ] {}} $name]
+      set repeater [odb::dbInst_create $block $cell ${base}_repeater]
+      set half [odb::dbNet_create $block ${base}_repeated]
       $net setDoNotTouch 0
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $half

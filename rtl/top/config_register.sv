@@ -13,12 +13,21 @@ module config_register #(
   output logic [WIDTH-1:0]  value
 );
 
+  logic load;
   logic register_clk;
 
-  // The gate opens in reset as well, so the reset value is loaded
+  // The gate's enable comes from a flop beside it and the register loads one
+  // cycle after the write. The gated registers can lie far from the gate, so
+  // its clock arrives early, and a decoded enable from the register block did
+  // not meet setup. The ring node holds the write data for several cycles.
+  // The gate opens in reset as well, so the reset value is loaded.
+  always_ff @(posedge clk) begin
+    load <= write_enable || !reset_n;
+  end
+
   clock_gate u_gate (
     .clk       (clk),
-    .enable    (write_enable || !reset_n),
+    .enable    (load),
     .scan_en   (scan_en),
     .gated_clk (register_clk)
   );
