@@ -191,7 +191,9 @@ models (protocol_models.rst) show a false error for each rule broken.
    token its CMP_WR would commit an older value, and the next read would
    give a false data-value error.
 3. Only the agents write tracked lines. An untagged write has no table
-   entry, so a read that crosses it gives a false data-value error.
+   entry, so a read that crosses it gives a false data-value error, and
+   so does the late CMP_WR of an untagged writeback that a snoop took,
+   since nothing marks it as taken.
 
 3.5 Ring frame
 --------------
@@ -405,7 +407,8 @@ Class   Name               Raised when
                            and a sharer other than the owner
 2       data value         A CMP_RD whose token is neither the committed
                            token (with data_check set) nor the token of an
-                           RFO or WB in flight to the same row; or a
+                           RFO or WB in flight to the same row and not
+                           taken by a snoop (section 5.3); or a
                            tagged CMP_WR whose token differs from the
                            token of its own transaction
 3       stream order       A known row gets a record on another stream.
@@ -439,7 +442,11 @@ that token as taken, at the same edge at which a completion would free
 it. A CMP_WR that matches a taken entry frees it, sends its notice and is
 checked against its own token, but leaves the committed token and the
 data check as they are, because the home took the write's data at the
-snoop. An issue notice clears the mark of the entry that it writes.
+snoop. A taken entry no longer counts as a write in flight for the data
+check of a CMP_RD, since its token was committed at the snoop and a later
+write may have replaced it. A second snoop with the same token commits it
+again. An issue notice clears the mark of the entry that it writes. An
+entry can be both taken and expired.
 
 Every entry ages by one for every 16 cycles that it is valid, and its age
 stops at AGE_LIMIT. An entry whose age has reached AGE_LIMIT (not zero)

@@ -23,9 +23,9 @@ The two models are summarised below. Figures are from section 6.
 =========  =======================================  ==========  ========
 Model      Size                                     States      Time
 =========  =======================================  ==========  ========
-message    3 tiles, 2 lines, 1 directory way,       650 562     52 s
+message    3 tiles, 2 lines, 1 directory way,       676 852     55 s
            1 agent with 2 slots, 2 writes, 2 reads
-pipeline   2 rows, 2 streams, 2 tokens, 2 table     4 754 270   66 s
+pipeline   2 rows, 2 streams, 2 tokens, 2 table     4 754 270   67 s
            entries, 3 events, 2 agent loads
 =========  =======================================  ==========  ========
 
@@ -42,6 +42,15 @@ line that is not in the way first back-invalidates every tile listed for
 the other line, one tile at a time. The agent issues at most two writes (RFO
 or WB, tokens 1 and 2) and two reads, each to any tile and line, and its two
 slots may hold any mix. Token 0 stands for the data present before the run.
+
+The two slots, issued at two tiles, are the two writes that collide on a
+line. A second agent would differ only in the agent bits of its tag and
+tokens, which the slice matches in the same way, and would add a third
+scalarset to the state. Two writes and two reads are the least that show
+the collision. A tile gets the line with a read granted E and writes it
+back with the first write, while another tile takes the line with the
+second, and a later read finds the committed token. Getting the line with
+an RFO instead would need a third write.
 
 Every agent transaction is sent to the home, even when its tile already
 holds the line, so all records of a line are made by the home in one order.
@@ -68,11 +77,22 @@ other messages may overtake each other. A tile may drop a clean copy at any
 time without telling the home. A tile with a writeback outstanding holds
 new agent transactions for that line until the writeback is acknowledged.
 
+A snoop of any kind that reaches a tile with a writeback in flight takes
+the writeback's data, and its record carries the writeback's token. The
+home goes on without waiting for the writeback. It acknowledges the
+overtaken writeback whenever it arrives, also inside another transaction
+and after later writes of the line, records its CMP_WR and leaves memory
+as it is.
+
 The slice takes each line's records from the line's own stream in the home's
 order, applies the state changes of section 3.4 and makes the checks of
 classes 1, 2 and 5. The agent writes its in-flight entry in the same step as
 it issues, which stands for a notice that reaches the table before any
-record. A matching completion frees the entry and the agent's slot.
+record. A matching completion frees the entry and the agent's slot. A snoop
+with a nonzero token commits the token, starts the data check and marks the
+RFO or WB entry with that token on the line as taken. The CMP_WR of a taken
+entry is checked against its own token and frees the entry, but leaves the
+committed token as it is.
 
 2.2 Properties
 --------------
@@ -93,9 +113,11 @@ row matches directory           invariant   Once a line's stream is empty,
                                             the slice's sharers, owner and
                                             owned equal the directory's
 no false error                  assertion   Classes 1, 2 and 5 never fire
-per-line order                  assertion   A CMP_WR reaches the slice after
-                                            those of earlier writes of its
-                                            line
+per-line order                  assertion   Every commit (a snoop with a
+                                            token, or the CMP_WR of an entry
+                                            not taken) reaches the slice
+                                            after those of earlier writes of
+                                            its line
 unexpected message              error       A receiver gets a message that
                                             its state does not expect
 every transaction completes     liveness    From every reachable state, a
@@ -104,9 +126,9 @@ every transaction completes     liveness    From every reachable state, a
 ==============================  ==========  ===============================
 
 Four cover points must each be reached, or rumur reports an error. They are
-a read that passes only on an in-flight writeback's token, a writeback
-completed after the read that crossed it, and a writeback crossed by an
-invalidation and by a back-invalidation.
+a writeback completed after the read that crossed it, a writeback overtaken
+by an invalidation and by a back-invalidation, and the CMP_WR of a taken
+entry that arrives after a later write has been committed.
 
 2.3 Decisions
 -------------
@@ -118,25 +140,29 @@ The model rests on the decisions below.
    snoops the tile, which answers without data. Section 3.4 has no record
    for a copy that a tile gives up, so the slice clears a sharer only on
    SNOOP_INV or BACK_INV (finding 4.1 a).
-2. A writeback met by SNOOP_DOWN is not waited for. The reader completes
-   with the writeback's token, and the writeback's CMP_WR follows when the
-   home takes it. A writeback met by SNOOP_INV or BACK_INV is taken by the
-   home before it goes on, so its CMP_WR comes before the next grant
-   (finding 4.1 b).
-3. The home serialises the whole directory set and snoops one tile at a
+2. A writeback met by a snoop is never waited for. Its CMP_WR can come
+   before the next grant, after it or after later writes of the line, and
+   the model reaches every one of these orders (finding 4.1 b).
+3. A writeback from a tile that is not the line's owner is one that a snoop
+   has overtaken. The home acknowledges it without writing memory. A tile
+   that a SNOOP_DOWN overtook stays listed, so a later invalidation snoops
+   it again and carries the same token a second time.
+4. The home serialises the whole directory set and snoops one tile at a
    time. Parallel snoops would change only the order of snoop records within
    one transaction, which the slice does not check.
-4. A completion is recorded when the requester's unblock reaches the home.
-5. A read that finds no other tile listed is granted E.
+5. A completion is recorded when the requester's unblock reaches the home.
+6. A read that finds no other tile listed is granted E.
 
 2.4 Left out
 ------------
 
 The model leaves out FL and CMP_FL, traffic of other requesters (untagged
 records), class 3 (each line has its own stream), ageing and class 4, run
-control, more than one agent, token wrap and dirty evictions that no agent
-asked for. A stream holds at most three records and a tile's home-to-tile
-queue for one line holds two messages.
+control and the drain after a core reset, more than one agent, token wrap
+and dirty evictions that no agent asked for. An expired entry that a snoop
+marks as taken, and a taken entry left in the table on entry to idle, are
+therefore not checked. A stream holds at most three records and a tile's
+home-to-tile queue for one line holds two messages.
 
 3 Pipeline model
 ================
@@ -219,11 +245,11 @@ The model rests on the decisions below.
 ------------
 
 The model leaves out ageing and class 4 (AGE_LIMIT is taken as 0), and with
-them the rule that a completion notice and an expiry in one cycle are sent
-one cycle apart. It also leaves out FL and CMP_FL, arming while events are
-in the pipeline, the error capture, counters and ``err_trigger``, notices of
-other agents, and the bank split of the SRAM (the bypass compares the whole
-row).
+them the expired mark of an entry. It also leaves out the snoop token and
+the taken mark of interface.rst section 5.3, FL and CMP_FL, arming while
+events are in the pipeline, the error capture, counters and
+``err_trigger``, notices of other agents, and the bank split of the SRAM
+(the bypass compares the whole row).
 
 4 Findings
 ==========
@@ -231,25 +257,33 @@ row).
 4.1 Message model
 -----------------
 
-The protocol of section 2 passes every property. Three alternatives to its
-decisions fail, and interface.rst does not yet state the rules that exclude
-them.
+The protocol of section 2 passes every property with the slice rules of
+interface.rst sections 3.4 and 5.3. Two alternatives fail, and two points
+follow from the new snoop token.
 
 a. Section 3.4 has no record kind for a copy that a tile gives up without
    a snoop. A home whose directory drops a tile on a writeback grants E to
    the next reader without a SNOOP_INV, and the slice, which still lists
-   the old tile, raises a false class 1 error (C3). The traced protocol
+   the old tile, raises a false class 1 error (C2). The traced protocol
    must report every copy it stops tracking with SNOOP_INV or BACK_INV.
-b. A writeback crossed by an invalidation and reported after a later write
-   makes the committed token go back to the older value, and the next read
-   of the newer data raises a false class 2 error (C2). The traced protocol
-   must report a crossed writeback's CMP_WR before any later GRANT_E of its
-   line. This needs two writes in flight, which the agent's slots allow.
-c. The crossing of a writeback with a read passes only because the
-   writeback's token is in the in-flight table (C1). A write by another
-   requester has no entry, so an untagged writeback that crosses a read
-   raises a false class 2 error. The tracked region must be written only by
-   the agents. This follows from C1 and was not modelled.
+b. An overtaken writeback whose CMP_WR comes after a later write must not
+   commit its token. A slice that commits the token of every CMP_WR goes
+   back to the older value, and the next read of the newer data raises a
+   false class 2 error (C1). The rule of section 5.3 passes, since the
+   snoop has already committed the token and the late CMP_WR only frees
+   its entry. This needs two writes in flight, which the agent's two slots
+   at two tiles give.
+c. Every read that crosses a writeback now passes on the committed token,
+   because the snoop that gave the reader its data carried the token first.
+   No read in the model passes only on an in-flight entry, so the in-flight
+   part of class 2 is not exercised here. A slice that ignores the table
+   for reads passes the model. The pipeline model still covers a read that
+   passes only on an in-flight write.
+d. Rule 3 of section 3.4 still holds, for another reason than the one
+   given there. An untagged writeback that a snoop overtakes has no entry
+   to mark as taken, so its late CMP_WR commits an older token after a
+   later write and the next read raises a false class 2 error. This was
+   not modelled.
 
 4.2 Pipeline model
 ------------------
@@ -272,23 +306,20 @@ d. Whether a notice may reuse an entry freed at the same edge is not given.
 Each counterexample below comes from a planted change in a scratch copy of
 a model, made by ``run_models.sh faults``. The record sequence after each is
 the one a testbench case should replay on one line or row, with its
-expected classes as the engine must raise them. Tiles are a (the agent's),
-b and c. Tokens are written A and B, and "tagged" means the record carries
-the case's own transaction tag.
+expected classes as the engine must raise them. Tiles are written a and b,
+with a the tile of the case's own transaction. Tokens are written A and B,
+and "tagged" means the record carries that transaction's tag.
 
 ====  ===================  ===========================  =====================
 Name  Run                  Planted change               Check that fired
 ====  ===================  ===========================  =====================
-C1    no_inflight_cover    Data check ignores the       no false error
-                           in-flight table              (class 2)
-C2    late_writeback       Home goes on after an        per-line order, or
-                           invalidation meets a         class 2 with that
-                           writeback                    assertion removed
-C3    precise_directory    Directory drops a tile on    row matches
+C1    commit_every_write   Every CMP_WR commits its     no false error
+                           token                        (class 2)
+C2    precise_directory    Directory drops a tile on    row matches
                            its writeback                directory, or class 1
                                                         with that invariant
                                                         removed
-C4    lost_ack             Home never acknowledges a    every transaction
+C3    lost_ack             Home never acknowledges a    every transaction
                            writeback                    completes
 P1    no_write_copy        No S4 bypass source          operand
 P2    late_notice          Notice written at N+5        notice first
@@ -296,36 +327,25 @@ P3    raw_known            Class 3 on the raw known     checks
                            bit
 ====  ===================  ===========================  =====================
 
-C1 is the legal crossing of a writeback (tagged, token B) with a read. The
-engine must raise no error.
+C1 completes a writeback (tagged, token A) after a later write (token B),
+with the token on the snoop that overtook it. The engine must raise no
+error. A slice that commits every CMP_WR raises class 2 on the last record.
+The run also removes the per-line order assertion, which would otherwise
+stop it at the late CMP_WR.
 
 .. code-block:: text
 
    GRANT_E    a
-   CMP_WR     a  A
-   SNOOP_DOWN a
-   GRANT_S    b
-   CMP_RD     b  B
-   CMP_WR     a  B  tagged
-   expect none
-
-C2 reports a crossed writeback (tagged, token A) after a later write. The
-engine raises class 2 on the last record, which is why the traced protocol
-must not produce this order.
-
-.. code-block:: text
-
-   GRANT_E    a
-   SNOOP_INV  a
+   SNOOP_INV  a  A
    GRANT_E    b
    CMP_WR     b  B
    CMP_WR     a  A  tagged
    SNOOP_DOWN b
-   GRANT_S    c
-   CMP_RD     c  B
-   expect class 2
+   GRANT_S    a
+   CMP_RD     a  B
+   expect none
 
-C3 grants E to a second tile with no snoop of the first. The engine raises
+C2 grants E to a second tile with no snoop of the first. The engine raises
 class 1 on the last record.
 
 .. code-block:: text
@@ -362,7 +382,7 @@ P3 puts two records of an unknown row on different streams back to back.
 
 The figures below were made by this command on the project machine, with
 rumur 2025.02.02 from Debian, four threads and ``cc -O2 -mcx16``. A model
-that runs past 300 s fails. Building each verifier takes a further 15 s or
+that runs past 300 s fails. Building each verifier takes a further 20 s or
 so.
 
 .. code-block:: text
@@ -375,15 +395,14 @@ change must give.
 ===================  ====  ==========  ============  ========
 Run                  rc    States      Rules fired   Time
 ===================  ====  ==========  ============  ========
-message              0     650 562     1 940 134     52.0 s
-pipeline             0     4 754 270   10 908 962    65.6 s
-no_inflight_cover    1     44 611      98 568        0.5 s
-late_writeback       1     71 768      165 786       1.0 s
-precise_directory    1     332         559           0.0 s
-lost_ack             1     659 134     1 950 706     60.4 s
-no_write_copy        1     7 050       7 633         0.0 s
-late_notice          1     15 852      18 769        0.1 s
-raw_known            1     31 306      35 814        0.1 s
+message              0     676 852     2 020 314     55.3 s
+pipeline             0     4 754 270   10 908 962    67.0 s
+commit_every_write   1     241 809     666 685       3.5 s
+precise_directory    1     2 204       4 016         0.1 s
+lost_ack             1     685 950     2 009 102     95.8 s
+no_write_copy        1     6 593       6 864         0.0 s
+late_notice          1     33 485      37 960        0.2 s
+raw_known            1     36 912      42 168        0.1 s
 ===================  ====  ==========  ============  ========
 
 A failing run stops at its first error, so its counts change from run to
@@ -392,5 +411,5 @@ the two passing runs do not change.
 
 The models do not check ageing, class 4 or FL in either form, nor the
 router and run control, and the message model was run only at the budgets
-above. Raising the reads to three takes the message model to 3.1 million
-states and about 270 s.
+above. Raising the reads to three takes the message model to 3.4 million
+states and 312 s, past the limit.

@@ -26,8 +26,7 @@ type
   ForwardKind  : enum { PROBE_INV, PROBE_DOWN, PROBE_BACK, DATA_S, DATA_E,
                         PUT_ACK };
   ResponseKind : enum { PROBE_RSP, UNBLOCK };
-  Phase        : enum { EVICT, WAIT_EVICT, SNOOP, WAIT_SNOOP, WAIT_WRITEBACK,
-                        WAIT_UNBLOCK };
+  Phase        : enum { EVICT, WAIT_EVICT, SNOOP, WAIT_SNOOP, WAIT_UNBLOCK };
 
   -- agent slot, doubling as its in-flight entry
   Transaction : record
@@ -37,6 +36,7 @@ type
     line   : Line;
     tile   : Tile;
     token  : Token;
+    taken  : boolean;
   end;
 
   CacheLine : record
@@ -87,7 +87,6 @@ type
     phase      : Phase;
     target     : Tile;
     targetLine : Line;
-    resume     : Phase;
   end;
 
   TraceRecord : record
@@ -155,13 +154,14 @@ begin
   stream[l].count := stream[l].count + 1;
 end;
 
-procedure Emit(l : Line; k : Kind; t : Tile);
+procedure Emit(l : Line; k : Kind; t : Tile; token : Token);
 var r : TraceRecord;
 begin
   undefine r;
   r.kind := k;
   r.tile := t;
   r.tagged := false;
+  r.token := token;
   Push(l, r);
 end;
 
@@ -244,6 +244,12 @@ begin
          endexists;
 end;
 
+function Overtaken(t : Tile; l : Line) : boolean;
+begin
+  return request[t][l].valid & request[t][l].kind = PUT_M
+         & !(directory[l].owned & directory[l].owner = t);
+end;
+
 -- An evicting copy can still be forwarded until the home has taken its
 -- writeback or dropped the tile from the directory.
 function Readable(t : Tile; l : Line) : boolean;
@@ -289,6 +295,7 @@ ruleset s : Slot; l : Line; t : Tile; op : Opcode do
     agent[s].opcode := op;
     agent[s].line := l;
     agent[s].tile := t;
+    agent[s].taken := false;
     if op = RD then
       agent[s].token := 0;
       readsLeft := readsLeft - 1;
@@ -435,24 +442,25 @@ endruleset;
 
 ruleset t : Tile; l : Line do
   rule "home takes request"
-    request[t][l].valid & !home.busy
+    request[t][l].valid & (!home.busy | Overtaken(t, l))
     & stream[l].count < STREAM_DEPTH
     & forward[t][l].count < FORWARD_DEPTH
   ==>
   begin
     alias r : request[t][l] do
     if r.kind = PUT_M then
-      if !(wayValid & wayLine = l & directory[l].sharer[t]) then
-        error "writeback from a tile that the directory does not hold";
-      endif;
-
       -- The owner pointer stays, so the next request probes this tile and
       -- every copy that was dropped still gets a record.
       if directory[l].owned & directory[l].owner = t then
         memory[l] := r.token;
       else
-        cover "writeback completes after a crossed read" true;
-        assert memory[l] = r.token "crossed writeback older than memory";
+        -- A snoop overtook this writeback and gave the home its data. The
+        -- home acknowledges it at any time, even inside another
+        -- transaction, and keeps memory as it is.
+        assert writeOrder[memory[l]] >= writeOrder[r.token]
+               "overtaken writeback newer than memory";
+        cover "writeback completes after a crossed read"
+              wayValid & wayLine = l & directory[l].sharer[t];
       endif;
       EmitCompletion(l, CMP_WR, t, r.slot, r.token);
       Send(t, l, PUT_ACK);
@@ -538,10 +546,10 @@ begin
   if exclusive then
     d.owner := t;
     d.owned := true;
-    Emit(l, GRANT_E, t);
+    Emit(l, GRANT_E, t, 0);
     SendData(t, l, DATA_E, memory[l]);
   else
-    Emit(l, GRANT_S, t);
+    Emit(l, GRANT_S, t, 0);
     SendData(t, l, DATA_S, memory[l]);
   endif;
   home.phase := WAIT_UNBLOCK;
@@ -553,7 +561,8 @@ ruleset u : Tile; l : Line do
   rule "home takes response"
     response[u][l].valid & stream[l].count < STREAM_DEPTH
   ==>
-  var k : Kind;
+  var k     : Kind;
+      token : Token;
   begin
     alias r : response[u][l] do
     switch r.kind
@@ -570,7 +579,14 @@ ruleset u : Tile; l : Line do
       else
         k := SNOOP_INV;
       endif;
-      Emit(l, k, u);
+      -- snoop carries the token of a writeback that it overtakes
+      token := 0;
+      if r.evicting then
+        token := r.token;
+        cover "writeback crosses an invalidation" k = SNOOP_INV;
+        cover "writeback crosses a back-invalidation" k = BACK_INV;
+      endif;
+      Emit(l, k, u, token);
 
       if k = SNOOP_DOWN then
         directory[l].owned := false;
@@ -582,19 +598,9 @@ ruleset u : Tile; l : Line do
         memory[l] := r.token;
       endif;
 
-      -- A writeback that crossed an invalidating probe completes before the
-      -- home goes on, so no later write can be reported ahead of it.
-      home.resume := (home.phase = WAIT_EVICT ? EVICT : SNOOP);
-      if r.evicting & k != SNOOP_DOWN then
-        cover "writeback crosses an invalidation" k = SNOOP_INV;
-        cover "writeback crosses a back-invalidation" k = BACK_INV;
-        home.phase := WAIT_WRITEBACK;
-      else
-        home.phase := home.resume;
-        undefine home.resume;
-        undefine home.target;
-        undefine home.targetLine;
-      endif;
+      home.phase := (home.phase = WAIT_EVICT ? EVICT : SNOOP);
+      undefine home.target;
+      undefine home.targetLine;
 
     case UNBLOCK:
       if !(home.busy & home.phase = WAIT_UNBLOCK
@@ -613,30 +619,6 @@ ruleset u : Tile; l : Line do
     endalias;
   endrule;
 endruleset;
-
-rule "home takes crossed writeback"
-  home.busy & home.phase = WAIT_WRITEBACK
-  & request[home.target][home.targetLine].valid
-  & stream[home.targetLine].count < STREAM_DEPTH
-  & forward[home.target][home.targetLine].count < FORWARD_DEPTH
-==>
-begin
-  alias t : home.target; l : home.targetLine; r : request[home.target][home.targetLine] do
-  if r.kind != PUT_M then
-    error "request from an evicting tile";
-  endif;
-  assert memory[l] = r.token "crossed writeback differs from probe data";
-  EmitCompletion(l, CMP_WR, t, r.slot, r.token);
-  Send(t, l, PUT_ACK);
-  undefine r;
-  r.valid := false;
-  endalias;
-
-  home.phase := home.resume;
-  undefine home.resume;
-  undefine home.target;
-  undefine home.targetLine;
-endrule;
 
 -- ============================================================================
 -- Shadow slice
@@ -691,6 +673,22 @@ ruleset l : Line do
     else
     endswitch;
 
+    -- snoop that took a writeback's data
+    if (r.kind = SNOOP_INV | r.kind = SNOOP_DOWN | r.kind = BACK_INV)
+       & r.token != 0 then
+      assert writeOrder[r.token] >= committedOrder[l]
+             "writes committed out of their order";
+      committedOrder[l] := writeOrder[r.token];
+      w.token := r.token;
+      w.dataCheck := true;
+      for s : Slot do
+        if agent[s].valid & agent[s].opcode != RD & agent[s].line = l
+           & agent[s].token = r.token then
+          agent[s].taken := true;
+        endif;
+      endfor;
+    endif;
+
     -- checks
     if r.kind = CMP_RD | r.kind = CMP_WR then
       if w.owned & w.sharerCheck
@@ -700,13 +698,12 @@ ruleset l : Line do
 
       if r.kind = CMP_RD & w.dataCheck & r.token != w.token then
         covered := exists s : Slot do
-                   agent[s].valid & agent[s].opcode != RD
+                   agent[s].valid & agent[s].opcode != RD & !agent[s].taken
                    & agent[s].line = l & agent[s].token = r.token
                  endexists;
         if !covered then
           error "data-value error on a legal read";
         endif;
-        cover "read carries an unreported writeback token" true;
       endif;
       if r.kind = CMP_WR & matched then
         if r.token != agent[r.slot].token then
@@ -718,12 +715,15 @@ ruleset l : Line do
         error "unmatched completion on a legal run";
       endif;
 
-      if r.kind = CMP_WR then
+      -- commit, unless a snoop took the data
+      if r.kind = CMP_WR & !(matched & agent[r.slot].taken) then
         assert writeOrder[r.token] > committedOrder[l]
-               "writes reported out of their order";
+               "writes committed out of their order";
         committedOrder[l] := writeOrder[r.token];
         w.token := r.token;
         w.dataCheck := true;
+      elsif r.kind = CMP_WR then
+        cover "taken write completes after a later commit" w.token != r.token;
       endif;
 
       -- completion notice frees the slot

@@ -90,13 +90,9 @@ fault() {
   fi
 }
 
-fault no_inflight_cover message "data-value error on a legal read" \
-  -e 's/if !covered then/if true then/'
-
-fault late_writeback message "writes reported out of their order" \
-  -e 's/if r.evicting & k != SNOOP_DOWN then/if false then/' \
-  -e 's/if !(wayValid & wayLine = l & directory\[l\].sharer\[t\]) then/if false then/' \
-  -e '/crossed writeback older than memory/d'
+fault commit_every_write message "data-value error on a legal read" \
+  -e 's/if r.kind = CMP_WR & !(matched & agent\[r.slot\].taken) then/if r.kind = CMP_WR then/' \
+  -e '/assert writeOrder\[r.token\] > committedOrder\[l\]/,+1d'
 
 fault precise_directory message "row matches directory" \
   -e '/^        memory\[l\] := r.token;$/{n;/^      else$/i\        ClearSharer(l, t);' \
