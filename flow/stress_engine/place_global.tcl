@@ -14,8 +14,8 @@ remove_buffers
 # ----------------------------------------------------------------------------
 # Trace port cells
 # ----------------------------------------------------------------------------
-# Every trace input register, ready register, ready gate and stream reset
-# synchronizer is fixed beside the router before placement. The ECO that
+# Every trace input register, ready register, ready gate and port-open
+# register is fixed beside the router before placement. The ECO that
 # moves stream 3's pins can move none of them more than 15 um, so they stay
 # at the centre in both revisions and only wire runs to the pins.
 for {set stream 0} {$stream < 4} {incr stream} {

@@ -56,8 +56,8 @@ namespace eval trace_ports {
     return [concat NULL $cells]
   }
 
-  # Port buffer (if any), the reset gate, the ready register and the
-  # stream's reset synchronizer behind one trace ready output.
+  # Port buffer (if any), the ready gate, and the ready and port-open
+  # registers behind one trace ready output.
   proc ready_cells {name} {
     set net [[[block] findBTerm $name] getNet]
     set gate [driver $net]
@@ -76,11 +76,6 @@ namespace eval trace_ports {
         lappend pending {*}[input_nets $source]
       } elseif {[is_register $source]} {
         lappend cells $source
-        # The synchronizer's second stage pulls in its first.
-        if {[string match DFFASR* [[$source getMaster] getName]]} {
-          set first [driver [[$source findITerm D] getNet]]
-          if {$first ne "NULL" && [is_register $first]} { lappend cells $first }
-        }
       }
     }
     return $cells

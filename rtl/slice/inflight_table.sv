@@ -27,10 +27,10 @@ module inflight_table #(
   input  logic [15:0]       lookup_token,
   output logic              tag_matched,
   output logic              own_token_matched,
+  output logic              taken_matched,
   output logic              row_token_matched,
 
-  // Pipeline notices
-  input  logic              s2_notice,
+  // Pipeline notice
   input  logic              s3_notice,
   input  logic [5:0]        s3_tag,
 
@@ -50,9 +50,13 @@ module inflight_table #(
   localparam logic [1:0] OPCODE_RFO  = 2'd1;
   localparam logic [1:0] OPCODE_WB   = 2'd2;
   localparam logic [1:0] OPCODE_FL   = 2'd3;
-  localparam logic [2:0] KIND_CMP_RD = 3'd5;
-  localparam logic [2:0] KIND_CMP_WR = 3'd6;
-  localparam logic [2:0] KIND_CMP_FL = 3'd7;
+
+  localparam logic [2:0] KIND_SNOOP_INV  = 3'd2;
+  localparam logic [2:0] KIND_SNOOP_DOWN = 3'd3;
+  localparam logic [2:0] KIND_BACK_INV   = 3'd4;
+  localparam logic [2:0] KIND_CMP_RD     = 3'd5;
+  localparam logic [2:0] KIND_CMP_WR     = 3'd6;
+  localparam logic [2:0] KIND_CMP_FL     = 3'd7;
 
   logic [INFLIGHT_ENTRIES-1:0]       valid;
   logic [INFLIGHT_ENTRIES-1:0][1:0]  opcode;
@@ -63,6 +67,7 @@ module inflight_table #(
   logic [INFLIGHT_ENTRIES-1:0]       tag_match;
   logic [INFLIGHT_ENTRIES-1:0]       token_match;
   logic [INFLIGHT_ENTRIES-1:0]       row_token_match;
+  logic [INFLIGHT_ENTRIES-1:0]       taken;
   logic [INFLIGHT_ENTRIES-1:0]       at_limit;
   logic [INFLIGHT_ENTRIES-1:0]       expire_select;
   logic [INFLIGHT_ENTRIES-1:0]       expired_index;
@@ -78,6 +83,7 @@ module inflight_table #(
   logic        lookup_write;
   logic        lookup_flush;
   logic        lookup_completion;
+  logic        lookup_takes_data;
   logic [3:0]  prescaler;
   logic        age_tick;
   logic        age_clk;
@@ -85,7 +91,6 @@ module inflight_table #(
 
   logic        s4_notice;
   logic [5:0]  s4_tag;
-  logic        notice_pending;
   logic        expiry_load;
   logic        expiry_held;
   logic        expired_live;
@@ -113,6 +118,11 @@ module inflight_table #(
   assign lookup_write      = lookup_kind == KIND_CMP_WR;
   assign lookup_flush      = lookup_kind == KIND_CMP_FL;
   assign lookup_completion = lookup_valid && lookup_tagged && (lookup_read || lookup_write || lookup_flush);
+
+  // Snoop that takes the data of a writeback in flight
+  assign lookup_takes_data = lookup_valid && lookup_token != '0
+                             && (lookup_kind == KIND_SNOOP_INV || lookup_kind == KIND_SNOOP_DOWN
+                                 || lookup_kind == KIND_BACK_INV);
 
   // ==========================================================================
   // Ageing
@@ -159,6 +169,8 @@ module inflight_table #(
       logic [12:0] entry_sequence;
       logic [7:0]  entry_age;
       logic        entry_at_limit;
+      logic        entry_taken;
+      logic        entry_expired;
       logic        entry_write;
       logic        kind_match;
 
@@ -176,8 +188,9 @@ module inflight_table #(
         entry_sequence <= notice_sequence[agent];
       end
 
-      // Age stops at the limit, so an expiry held back by notices still fires.
-      // The limit flag is registered to keep age_limit off the expiry select.
+      // Age stops at the limit, so an entry that waits for the expiry register
+      // still fires. The limit flag is registered to keep age_limit off the
+      // expiry select.
       always_ff @(posedge age_clk) begin
         if (write_entry[ENTRY]) begin
           entry_age      <= '0;
@@ -185,6 +198,20 @@ module inflight_table #(
         end else if (age_tick && valid[ENTRY] && ageing_on && !entry_at_limit) begin
           entry_age      <= entry_age + 8'd1;
           entry_at_limit <= entry_age + 8'd1 == age_limit;
+        end
+      end
+
+      // Flags
+      // Taken marks a write whose data a snoop has already committed. An
+      // expired entry stays until its completion, and its flag keeps it from
+      // expiring a second time.
+      always_ff @(posedge core_clk) begin
+        if (write_entry[ENTRY]) begin
+          entry_taken   <= 1'b0;
+          entry_expired <= 1'b0;
+        end else begin
+          entry_taken   <= entry_taken || (lookup_takes_data && row_token_match[ENTRY]);
+          entry_expired <= entry_expired || (expire_strobe && expired_index[ENTRY]);
         end
       end
 
@@ -205,13 +232,17 @@ module inflight_table #(
       assign token_match[ENTRY]     = lookup_token[15:13] == 3'(agent) && lookup_token[12:0] == entry_sequence;
       assign row_token_match[ENTRY] = valid[ENTRY] && entry_write && lookup_row == entry_row
                                       && token_match[ENTRY];
-      assign at_limit[ENTRY]        = valid[ENTRY] && entry_at_limit;
+      assign taken[ENTRY]           = entry_taken;
+      assign at_limit[ENTRY]        = valid[ENTRY] && entry_at_limit && !entry_expired;
     end
   end
 
   assign tag_matched       = |tag_match;
   assign own_token_matched = |(tag_match & token_match);
-  assign row_token_matched = |row_token_match;
+  assign taken_matched     = |(tag_match & taken);
+  // A taken write was committed at its snoop and may since have been
+  // replaced, so a read of its token no longer counts as in flight.
+  assign row_token_matched = |(row_token_match & ~taken);
 
   // ==========================================================================
   // Expiry
@@ -264,7 +295,7 @@ module inflight_table #(
   // Expiry register
   // It takes a candidate when free and fires it in a later cycle, which keeps
   // the select over all entries out of the table update.
-  assign expiry_load = !expiry_held && !notice_pending && |at_limit;
+  assign expiry_load = !expiry_held && |at_limit;
 
   clock_gate u_expired_gate (
     .clk       (core_clk),
@@ -292,16 +323,23 @@ module inflight_table #(
                            || (lookup_write && expired_write)
                            || (lookup_flush && expired_opcode == OPCODE_FL));
 
-  // Fire only when the notice can leave within two cycles, so that it never
-  // waits behind two pipeline notices in a row
-  assign expire_strobe = armed && expiry_held && expired_live && !expired_hit && !(s2_notice && s3_notice);
+  assign expire_strobe = armed && expiry_held && expired_live && !expired_hit;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !armed) begin
+      expiry_held <= 1'b0;
+    end else begin
+      expiry_held <= expiry_load || (expiry_held && expired_live && !expire_strobe);
+    end
+  end
 
   // Valid bits
+  // Only completions free an entry, so an expired one still matches
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !armed) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~tag_match & ~(expired_index & {INFLIGHT_ENTRIES{expire_strobe}})) | write_entry;
+      valid <= (valid & ~tag_match) | write_entry;
     end
   end
 
@@ -321,18 +359,13 @@ module inflight_table #(
   // Completion notices
   // ==========================================================================
 
-  // S4 notice goes first, a pending expiry notice follows
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !armed) begin
-      expiry_held    <= 1'b0;
-      s4_notice      <= 1'b0;
-      notice_pending <= 1'b0;
-      done_valid     <= 1'b0;
+      s4_notice  <= 1'b0;
+      done_valid <= 1'b0;
     end else begin
-      expiry_held    <= expiry_load || (expiry_held && expired_live && !expire_strobe);
-      s4_notice      <= s3_notice;
-      notice_pending <= expire_strobe || (notice_pending && s4_notice);
-      done_valid     <= s4_notice || notice_pending;
+      s4_notice  <= s3_notice;
+      done_valid <= s4_notice;
     end
   end
 
@@ -345,8 +378,6 @@ module inflight_table #(
       done_tag <= '0;
     end else if (s4_notice) begin
       done_tag <= s4_tag;
-    end else if (notice_pending) begin
-      done_tag <= {expired_agent, expired_slot};
     end
   end
 

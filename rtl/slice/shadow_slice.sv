@@ -55,13 +55,13 @@ module shadow_slice #(
   // Table
   logic              tag_matched;
   logic              own_token_matched;
+  logic              taken_matched;
   logic              row_token_matched;
   logic              expire_strobe;
   logic [41:0]       expired_event;
   logic [5:0]        inflight;
 
   // Pipeline
-  logic              s2_notice;
   logic              s3_notice;
   logic              s3_valid;
   logic              s3_checked;
@@ -176,8 +176,8 @@ module shadow_slice #(
     .lookup_token      (event_token),
     .tag_matched       (tag_matched),
     .own_token_matched (own_token_matched),
+    .taken_matched     (taken_matched),
     .row_token_matched (row_token_matched),
-    .s2_notice         (s2_notice),
     .s3_notice         (s3_notice),
     .s3_tag            (s3_event[39:34]),
     .expire_strobe     (expire_strobe),
@@ -212,8 +212,8 @@ module shadow_slice #(
     .s1_known             (event_known),
     .s1_tag_matched       (tag_matched),
     .s1_own_token_matched (own_token_matched),
+    .s1_taken_matched     (taken_matched),
     .s1_row_token_matched (row_token_matched),
-    .s2_notice            (s2_notice),
     .s3_notice            (s3_notice),
     .s3_valid             (s3_valid),
     .s3_checked           (s3_checked),

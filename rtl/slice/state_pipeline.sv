@@ -14,10 +14,10 @@ module state_pipeline (
   input  logic        s1_known,
   input  logic        s1_tag_matched,
   input  logic        s1_own_token_matched,
+  input  logic        s1_taken_matched,
   input  logic        s1_row_token_matched,
 
-  // Notices ahead
-  output logic        s2_notice,
+  // Notice ahead
   output logic        s3_notice,
 
   // S3
@@ -65,6 +65,7 @@ module state_pipeline (
   logic                 s2_known;
   logic                 s2_tag_matched;
   logic                 s2_own_token_matched;
+  logic                 s2_taken_matched;
   logic                 s2_row_token_matched;
 
   logic [63:0]          read_sharers [2];
@@ -126,6 +127,7 @@ module state_pipeline (
     s2_known             <= one_ahead || two_ahead || s1_known;
     s2_tag_matched       <= s1_tag_matched;
     s2_own_token_matched <= s1_own_token_matched;
+    s2_taken_matched     <= s1_taken_matched;
     s2_row_token_matched <= s1_row_token_matched;
   end
 
@@ -221,7 +223,11 @@ module state_pipeline (
   assign remove_sharer   = s2_kind == KIND_SNOOP_INV || s2_kind == KIND_BACK_INV;
   assign release_owner   = remove_sharer || s2_kind == KIND_SNOOP_DOWN;
   assign grant_exclusive = s2_kind == KIND_GRANT_E;
-  assign commit_write    = s2_kind == KIND_CMP_WR;
+
+  // A snoop that carries a token commits the data of the writeback that it
+  // crossed. That writeback's own CMP_WR then finds its entry taken and
+  // leaves the committed token alone.
+  assign commit_write = (s2_kind == KIND_CMP_WR && !s2_taken_matched) || (release_owner && s2_token != '0);
 
   // State change
   assign owner_hit    = operand_owner == s2_tile;
@@ -266,7 +272,6 @@ module state_pipeline (
 
   assign {state_stream, state_data_check, state_sharer_check, state_owned, state_owner, state_token} = state_meta;
 
-  assign s2_notice = s2_checked && s2_tag_matched;
   assign s3_notice = s3_checked && s3_tag_matched;
 
 endmodule

@@ -1,7 +1,9 @@
 // ============================================================================
 // run_control.sv: run state machine and drain timer
 // ============================================================================
-module run_control (
+module run_control #(
+  parameter logic [15:0] DRAIN_LIMIT_RESET = 16'd4095
+) (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        arm,
@@ -20,6 +22,7 @@ module run_control (
 
   state_t      state;
   state_t      next_state;
+  logic        reset_drain;
   logic [15:0] drain_timer;
 
   // ==========================================================================
@@ -40,7 +43,7 @@ module run_control (
         end
       end
       DRAINING: begin
-        if (quiet || (drain_timer <= 16'd1)) begin
+        if ((quiet && !reset_drain) || (drain_timer <= 16'd1)) begin
           next_state = IDLE;
         end
       end
@@ -50,14 +53,19 @@ module run_control (
     endcase
   end
 
-  // The slices take armed straight from this flop, not from a decode
+  // A core reset starts a drain of its own, because the die can still answer
+  // requests whose slots the reset has cleared. Only the timer ends it, and
+  // the slices stay disarmed so that they drop those answers unchecked.
+  // The slices take armed straight from this flop, not from a decode.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      state       <= IDLE;
+      state       <= DRAINING;
+      reset_drain <= 1'b1;
       slice_armed <= 1'b0;
     end else begin
       state       <= next_state;
-      slice_armed <= next_state != IDLE;
+      reset_drain <= reset_drain && next_state != IDLE;
+      slice_armed <= next_state != IDLE && !reset_drain;
     end
   end
 
@@ -68,10 +76,11 @@ module run_control (
   // ==========================================================================
 
   // Loaded on entry to draining, so idle follows after drain_limit cycles
-  // (after one cycle for a limit of zero).
+  // (after one cycle for a limit of zero). A core reset loads the reset value
+  // of DRAIN_LIMIT, which the register itself is still taking.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      drain_timer <= 16'd0;
+      drain_timer <= DRAIN_LIMIT_RESET;
     end else if (disarm) begin
       drain_timer <= drain_limit;
     end else if (state == DRAINING) begin

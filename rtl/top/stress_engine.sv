@@ -60,17 +60,23 @@ module stress_engine (
   // Resets
   // ==========================================================================
 
+  logic       core_reset_request_n;
   logic       core_reset_n;
   logic       ring_reset_n;
   logic       slice_core_reset_n;
   logic       slice_ring_reset_n;
-  logic [7:0] request_reset_n;
-  logic [3:0] trace_reset_n;
+  logic [7:0] request_open;
+  logic [3:0] trace_open;
 
-  reset_synchronizer u_core_reset (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (core_reset_n)
+  // Both edges of the core reset are taken through plain flops, so no
+  // asynchronous path reaches the logic or the port gates below.
+  synchronizer #(
+    .STAGES (2)
+  ) u_core_reset (
+    .clk      (core_clk),
+    .reset_n  (1'b1),
+    .data_in  (core_rst_n),
+    .data_out (core_reset_request_n)
   );
 
   reset_synchronizer u_ring_reset (
@@ -79,8 +85,9 @@ module stress_engine (
     .reset_out_n (ring_reset_n)
   );
 
-  // The slices leave reset one edge after the top's own logic
+  // Top's reset register, and the slices' copy one edge behind it
   always_ff @(posedge core_clk) begin
+    core_reset_n       <= core_reset_request_n;
     slice_core_reset_n <= core_reset_n;
   end
 
@@ -88,79 +95,32 @@ module stress_engine (
     slice_ring_reset_n <= ring_reset_n;
   end
 
-  // Local synchronizers gate valid and ready at the pins, so both fall as
-  // soon as core_rst_n falls and not two edges later.
-  reset_synchronizer u_request_reset0 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (request_reset_n[0])
-  );
+  // Port gates
+  // Each port has a flop of its own, so that it can stand beside its pin, and
+  // keep stops synthesis from merging the twelve flops, which share one input.
+  // A gate opens only with every reset stage high, so a short reset pulse
+  // cannot open it while the slices are still going into reset.
+  for (genvar port = 0; port < 8; port++) begin : g_request_open
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_request_n) begin
+        request_open[port] <= 1'b0;
+      end else begin
+        request_open[port] <= core_reset_n && slice_core_reset_n;
+      end
+    end
+  end
 
-  reset_synchronizer u_request_reset1 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (request_reset_n[1])
-  );
-
-  reset_synchronizer u_request_reset2 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (request_reset_n[2])
-  );
-
-  reset_synchronizer u_request_reset3 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (request_reset_n[3])
-  );
-
-  reset_synchronizer u_request_reset4 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (request_reset_n[4])
-  );
-
-  reset_synchronizer u_request_reset5 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (request_reset_n[5])
-  );
-
-  reset_synchronizer u_request_reset6 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (request_reset_n[6])
-  );
-
-  reset_synchronizer u_request_reset7 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (request_reset_n[7])
-  );
-
-  reset_synchronizer u_trace_reset0 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (trace_reset_n[0])
-  );
-
-  reset_synchronizer u_trace_reset1 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (trace_reset_n[1])
-  );
-
-  reset_synchronizer u_trace_reset2 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (trace_reset_n[2])
-  );
-
-  reset_synchronizer u_trace_reset3 (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (trace_reset_n[3])
-  );
+  for (genvar stream = 0; stream < 4; stream++) begin : g_trace_open
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_request_n) begin
+        trace_open[stream] <= 1'b0;
+      end else begin
+        trace_open[stream] <= core_reset_n && slice_core_reset_n;
+      end
+    end
+  end
 
   // ==========================================================================
   // Request ports
@@ -170,14 +130,14 @@ module stress_engine (
   logic [7:0][95:0]  request_data;
   logic [7:0]        request_ready;
 
-  assign req0_valid = request_valid[0] && request_reset_n[0];
-  assign req1_valid = request_valid[1] && request_reset_n[1];
-  assign req2_valid = request_valid[2] && request_reset_n[2];
-  assign req3_valid = request_valid[3] && request_reset_n[3];
-  assign req4_valid = request_valid[4] && request_reset_n[4];
-  assign req5_valid = request_valid[5] && request_reset_n[5];
-  assign req6_valid = request_valid[6] && request_reset_n[6];
-  assign req7_valid = request_valid[7] && request_reset_n[7];
+  assign req0_valid = request_valid[0] && request_open[0];
+  assign req1_valid = request_valid[1] && request_open[1];
+  assign req2_valid = request_valid[2] && request_open[2];
+  assign req3_valid = request_valid[3] && request_open[3];
+  assign req4_valid = request_valid[4] && request_open[4];
+  assign req5_valid = request_valid[5] && request_open[5];
+  assign req6_valid = request_valid[6] && request_open[6];
+  assign req7_valid = request_valid[7] && request_open[7];
 
   assign req0_data  = request_data[0];
   assign req1_data  = request_data[1];
@@ -215,10 +175,10 @@ module stress_engine (
   assign trace_data[2]  = trace2_data;
   assign trace_data[3]  = trace3_data;
 
-  assign trace0_ready = trace_ready[0] && trace_reset_n[0];
-  assign trace1_ready = trace_ready[1] && trace_reset_n[1];
-  assign trace2_ready = trace_ready[2] && trace_reset_n[2];
-  assign trace3_ready = trace_ready[3] && trace_reset_n[3];
+  assign trace0_ready = trace_ready[0] && trace_open[0];
+  assign trace1_ready = trace_ready[1] && trace_open[1];
+  assign trace2_ready = trace_ready[2] && trace_open[2];
+  assign trace3_ready = trace_ready[3] && trace_open[3];
 
   // ==========================================================================
   // Registers and configuration

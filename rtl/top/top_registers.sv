@@ -55,6 +55,8 @@ module top_registers (
   localparam logic [1:0] STATE_ARMED    = 2'd1;
   localparam logic [1:0] STATE_DRAINING = 2'd2;
 
+  localparam logic [15:0] DRAIN_LIMIT_RESET = 16'd4095;
+
   // ==========================================================================
   // Address decode
   // ==========================================================================
@@ -130,7 +132,9 @@ module top_registers (
 
   logic [15:0] drain_limit;
 
-  run_control u_run_control (
+  run_control #(
+    .DRAIN_LIMIT_RESET (DRAIN_LIMIT_RESET)
+  ) u_run_control (
     .clk         (clk),
     .reset_n     (reset_n),
     .arm         (arm),
@@ -147,7 +151,7 @@ module top_registers (
 
   config_register #(
     .WIDTH       (16),
-    .RESET_VALUE (16'd4095)
+    .RESET_VALUE (DRAIN_LIMIT_RESET)
   ) u_drain_limit (
     .clk          (clk),
     .reset_n      (reset_n),
