@@ -78,18 +78,18 @@ by their plusargs (verification.rst lists them).
        the agent's slot and its slice count forever. The agent stalled with
        no error and the trace history was overwritten.
      - High
-     - Entries age. Expiry frees the entry with an age error and sends the
-       completion notice. A tagged completion that matches no entry is an
-       unmatched-completion error.
+     - Entries age, and an entry at the age limit raises an age error. A
+       tagged completion that matches no entry is an unmatched-completion
+       error. (Revised by finding 13: the aged entry is kept.)
      - ``test=errors`` (age, unmatched completion)
    * - 7
      - Synchronous reset cleared ``traceK_ready`` and ``reqK_valid`` two
        edges after ``core_rst_n`` fell, so the ports accepted transfers
        while the logic behind them was in reset.
      - Medium
-     - A local reset synchronizer per request and trace group gates valid and
-       ready at the pins and asserts asynchronously. The datasheet states the
-       remaining setup-time window.
+     - Valid and ready are gated at the pins so that they fall before the
+       logic behind them takes reset. (Revised by finding 12: the gates are
+       registers, not asynchronous resets.)
      - ``test=core_reset`` (no handshake from the cycle of the fall)
    * - 8
      - Rewriting set slots over the ring during traffic stranded
@@ -136,3 +136,67 @@ The budget review also noted, without a failing case, that the listed units
 may come to well under 26,000 cells a slice, and that the sizing parameter
 moves a slice by only about 1,300 cells either way. The first synthesis
 settles this (specification.rst, section 4.6 and the size record).
+
+2 Second review
+===============
+
+A second review of the plan worked five more cases through it. Three held
+and are listed below with their fixes. The bench runs are named by their
+plusargs, where a run such as ``test=core_reset,reset_ports`` holds two
+tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A writeback overtaken by another tile's RFO is completed late by the
+       home, after the new owner's writes. If every CMP_WR commits its
+       token, the committed token goes back to the overtaken value and the
+       next legal read fails. If overtaken writebacks are ignored instead,
+       their token is never committed and a read of it fails.
+     - High
+     - The snoop that takes a writeback's data carries its token, which is
+       committed there. The entry is marked taken, and its late CMP_WR only
+       frees it and is checked against its own token. A taken entry no
+       longer covers a read.
+     - ``test=crossing,overtaken_writeback``, the message model with two
+       colliding writes and its fault that commits every CMP_WR
+   * - 12
+     - ``core_rst_n`` forced ``reqK_valid`` and ``traceK_ready`` low
+       asynchronously. A fall inside the setup window of a running
+       neighbour's registers could leave them metastable or split a
+       transfer between them.
+     - High
+     - ``core_rst_n`` is synchronized by two plain flops. Port-open
+       registers close every request and trace port at edge 3, and the
+       top's logic takes reset at edge 4, so no port output changes
+       between clock edges and nothing is accepted by logic in reset.
+     - ``test=core_reset,reset_ports`` (reset at several phases, outputs
+       sampled between edges), the four-state simulation
+   * - 13
+     - After a core reset alone, or an age expiry, a late completion of an
+       old transaction matched a new transaction that had reused its agent
+       and slot. The new entry was freed early, its token left the table
+       and a legal read of it failed.
+     - High
+     - The run state leaves a core reset as draining for DRAIN_LIMIT
+       cycles, with the slices dropping records, and configuration and
+       arming wait for idle. An aged entry raises its error once and stays,
+       holding its tag, until its completion or the next idle.
+     - ``test=agents,late_completion``, ``test=errors`` (age)
+
+Two cases did not hold. One counted the clock's insertion delay against
+the output budget of ``trace3_ready`` in the ECO. Port budgets count from
+the mean clock arrival at the registers, so only the ready register's
+skew from that mean (at most 55.6 ps) is charged. That leaves about
+345 ps for the 375 um of repeated wire, against an estimated 310 ps
+(specification.rst, section 10). The ECO's sign-off run times the path. The other had disarmed slices dropping the
+completions that a drain waits for, but the slices stay armed while
+draining, and ``test=ring_control,drain_restart`` shows a drain that ends
+on its completions and a clean restart.

@@ -73,9 +73,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing -setup -setup_margin 20 -repair_tns 100
-# Hold inside the slice reads 4 to 6 ps worse in flat timing at the top than
-# in the slice's own sign-off, so the slice keeps 20 ps.
-repair_timing -hold -hold_margin 20 -setup_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

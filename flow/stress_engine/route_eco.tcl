@@ -1,0 +1,107 @@
+# ============================================================================
+# route_eco.tcl: top hold and slew repair on extracted parasitics
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+open_stage $env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+set_dont_use [get_lib_cells $env(DONT_USE)]
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_budgets.tcl]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Timing on the routed wires
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Each net's pins before repair, to find the nets that repair changes
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_pins $net]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Shift paths need hold repair too, so scan_en is freed while it runs, as at
+# global route. The margins are small, since these are the sign-off wires.
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -setup_margin 0
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0
+
+# New cells are legalized with the trace port cells held.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    lappend held $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus FIRM }
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+# The wires of every net whose pins changed, or that a moved cell touches,
+# are removed, and the router connects them again.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]
+      || [dict get $places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { lappend moved [[$iterm getNet] getName] }
+    }
+  }
+}
+set moved [lsort -unique $moved]
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]
+      || [lsearch -sorted -exact $moved $name] >= 0} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+puts "route_eco: $changed nets rerouted"
+global_route -end_incremental -congestion_report_file $env(REPORT_DIR)/congestion_eco.rpt
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $env(REPORT_DIR)/route_eco_drc.rpt -verbose 1
+check_antennas
+
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage $env(OUT_DB)
