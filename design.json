@@ -70,13 +70,13 @@
       "+test=uniform",
       "+test=trigger",
       "+test=same_line",
-      "+test=crossing",
+      "+test=crossing,overtaken_writeback",
       "+test=imbalance",
       "+test=errors",
-      "+test=ring_control",
-      "+test=core_reset",
+      "+test=ring_control,drain_restart",
+      "+test=core_reset,reset_ports",
       "+test=ring_reset",
-      "+test=agents",
+      "+test=agents,late_completion",
       "+test=model_cases"
     ]
   },

@@ -12,8 +12,9 @@ Dogwhelk-CSE Stress Engine: Design Review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding came with a
 failing case. The table below gives each finding, its severity, the change
-made to the plan, and the run or check that covers it. Bench runs are named
-by their plusargs (verification.rst lists them).
+made to the plan, and the run or check that covers it. Bench tests are
+named by their ``+test`` value, and one bench run may hold two tests
+(verification.rst lists them).
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +142,7 @@ settles this (specification.rst, section 4.6 and the size record).
 ===============
 
 A second review of the plan worked five more cases through it. Three held
-and are listed below with their fixes. The bench runs are named by their
-plusargs, where a run such as ``test=core_reset,reset_ports`` holds two
-tests.
+and are listed below with their fixes.
 
 .. list-table::
    :header-rows: 1

@@ -660,8 +660,10 @@ request to a node in core reset gets status 2.
 Records of transactions issued before the reset may still arrive. The run
 state therefore leaves reset as draining, with the slices' ``armed`` input
 low, and becomes idle after DRAIN_LIMIT cycles (4095 from reset), whether
-or not any agent appears busy. The slices drop every record in that time
-and count it in DROPPED. Configuration writes and arming are refused with
+or not any agent appears busy. The set slots are invalid after the reset,
+so every record in that time is counted in RECORDS_UNTRACKED and reaches
+no slice, and the slices would drop any record that did. Configuration
+writes and arming are refused with
 status 1 until the state is idle, so no new transaction can take the tag
 of one that the die may still complete.
 

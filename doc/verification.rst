@@ -21,68 +21,104 @@ File                        Contents
 ``tb/fabric_model.sv``      The 64 tiles, the home directory and the trace
                             network. It answers the agents' flits with legal
                             record sequences on each line's home stream, adds
-                            background traffic, answers late or never in one
+                            background traffic, lets another tile's RFO
+                            overtake a writeback, answers late or never in one
                             chosen slice per agent and plants faults on command
 ``tb/reference_model.sv``   Scoreboard: line-key map, row state, the five
-                            error classes, in-flight tables and their expiry,
-                            counters and captures, and the rules for every flit
+                            error classes, in-flight tables with their expiry
+                            and taken marks, counters and captures, the core
+                            reset's edges and the drain that follows it, and
+                            the rules for every flit
 ==========================  ====================================================
 
 In every run the reference model predicts `err_trigger` in every cycle and
 checks every ring response, every request flit, every output for X after
 reset, and every slice's registers at the end. It also checks that every
 enabled agent issues, and that an agent whose draws reach a full slice
-stops on one of them. Each slice is tested where it stands in the top. The
+stops on one of them. The testbench fails any change of `reqK_valid`,
+`reqK_data`, `traceK_ready` or `err_trigger` away from a `core_clk` edge.
+Each slice is tested where it stands in the top. The
 slice's sign-off configuration uses the same bench with ``u_slice0`` as its
 instance.
 
 2 Runs
 ======
 
-The runs are listed below. Together they take about 26 s.
+The runs are listed below. Sign-off allows twelve runs, so a run may name
+several tests, which then follow one another from power-up in one
+simulation (``+test=crossing,overtaken_writeback``). Every test begins with
+the drain of DRAIN_LIMIT cycles that follows power-up. All runs together
+take about 47 s, of which the sixteen drains take about 5 s, so the runs
+exceed the 40 s that sign-off aims at.
 
-=================  ============================================================
-Run                Checks
-=================  ============================================================
-``workload``       All four streams full, each on its own slices, eight agents
-                   issuing. Prints ``events_per_kcycle`` (at least 3,960)
-``uniform``        Random lines on four streams, each stream within 4% of an
-                   equal share. Prints ``events_per_kcycle_uniform``
-``trigger``        Every stream and slice, four error classes, trigger at edge
-                   8 exactly. Prints ``trigger_latency_cycles`` (at most 10)
-``same_line``      Seven patterns of one row at pipeline distance 1 to 3
-``crossing``       Writeback against a read of its data, both orders. Late
-                   answers fill one partition per agent and slice, so every
-                   entry holds writes and reads of tokens in flight. One
-                   agent must hold its draws for a slice kept full
-``imbalance``      One busy slice at one event a cycle, and two slices
-``errors``         Each error class, one record in four classes, a wrong write
-                   token, age expiry of FL and RFO. Ageing of full partitions
-                   in rotating slices, with the first expiry of a slice at a
-                   chosen entry, completions of the wrong kind, completions
-                   that race their expiry, and 48 entries that expire
-                   together under a flood of reads
-``ring_control``   Reset values, status 0, 1 and 3, forwarding latency, a
-                   busy node, refusals while armed, both drain exits, a
-                   second write of 0 while draining, a trigger clear while
-                   every cycle brings an error, a known row unknown after
-                   arming
-``core_reset``     Core reset alone in mid-traffic, status 2 on every node,
-                   no handshake in reset, a record and a ring access in the
-                   first cycle after, stale records dropped, re-arming with
-                   a known row unknown, a reset while a slice's response
-                   leaves the ring
-``ring_reset``     Ring reset alone in mid-traffic, cut frames, an error
-                   raised during the reset, the first frame at the fourth edge
-``agents``         Agent traffic end to end with random stalls and
-                   back-invalidations, P transactions a slice, OUTSTANDING
-                   and INFLIGHT exact
-``model_cases``    Record sequences from tests/cases/model_cases.txt:
-                   crossings at distance 1 to 3 in both orders, snoop
-                   crossings, the protocol models' counterexamples, and cases
-                   that must fail, among them reads of a token in flight to
-                   another row, of another agent and of a freed entry
-=================  ============================================================
+======================================  ============================================================
+Run                                     Checks
+======================================  ============================================================
+``workload``                            All four streams full, each on its own slices, eight agents
+                                        issuing. Prints ``events_per_kcycle`` (at least 3,960)
+``uniform``                             Random lines on four streams, each stream within 4% of an
+                                        equal share. Prints ``events_per_kcycle_uniform``
+``trigger``                             Every stream and slice, four error classes, trigger at edge
+                                        8 exactly. Prints ``trigger_latency_cycles`` (at most 10)
+``same_line``                           Seven patterns of one row at pipeline distance 1 to 3
+``crossing,overtaken_writeback``        Writeback against a read of its data, both orders. A
+                                        quarter of the agents' writebacks are overtaken by another
+                                        tile's RFO, whose snoop carries the writeback's token, and
+                                        complete up to 150 cycles later. Late answers fill one
+                                        partition per agent and slice, so every entry holds writes
+                                        and reads of tokens in flight. One agent must hold its
+                                        draws for a slice kept full. Then the overtaken writeback
+                                        in three orders: after the taker's own writeback, before
+                                        the taker's RFO, and between the two, each followed by a
+                                        read that must pass, and reads of the freed overtaken token
+                                        and of a token never written that must fail. A new
+                                        writeback in the freed entry commits again
+``imbalance``                           One busy slice at one event a cycle, and two slices
+``errors``                              Each error class, one record in four classes, a wrong write
+                                        token, age expiry of FL and RFO. Ageing of full partitions
+                                        in rotating slices, with the first expiry of a slice at a
+                                        chosen entry, completions of the wrong kind, completions
+                                        that race their expiry without an unmatched error, and 48
+                                        entries that expire together under a flood of reads
+``ring_control,drain_restart``          Reset values, refusals in the drain after power-up, status
+                                        0, 1 and 3, forwarding latency, a busy node, refusals while
+                                        armed, both drain exits, a second write of 0 while
+                                        draining, a trigger clear while every cycle brings an
+                                        error, a known row unknown after arming. Then a disarm with
+                                        all eight slots of one agent and a full partition of
+                                        another outstanding, the drain ending on their completions,
+                                        OUTSTANDING and every INFLIGHT at 0, and a second arming in
+                                        which both fill every slot again with no age error
+``core_reset,reset_ports``              Core reset alone in mid-traffic, status 2 on every node,
+                                        no handshake in reset, a record and a ring access in the
+                                        first cycles after, the drain after the reset with its
+                                        refusals, stale records untracked and then dropped,
+                                        re-arming with a known row unknown, a reset while a
+                                        slice's response leaves the ring. Then five reset pulses
+                                        of 2 to 9 cycles at phases from 50 ps after an edge to
+                                        30 ps before one, with the ports sampled after every edge,
+                                        before the next and at both changes of ``core_rst_n``.
+                                        Valid and ready fall at edge 3, flits and records are taken
+                                        up to edge 3 and not after, and a record waiting through the
+                                        reset is taken at the first edge with ready high
+``ring_reset``                          Ring reset alone in mid-traffic, cut frames, an error
+                                        raised during the reset, the first frame at the fourth edge
+``agents,late_completion``              Agent traffic end to end with random stalls and
+                                        back-invalidations, P transactions a slice, OUTSTANDING
+                                        and INFLIGHT exact. Then a read accepted by the die before
+                                        a core reset, completed in the drain without error while
+                                        arming and configuration are refused, and its slot taken
+                                        by a writeback to the same row. Then an aged entry: one age
+                                        error, its slot never drawn while kept, OUTSTANDING and
+                                        INFLIGHT counting it, and a late completion that frees it
+                                        without an unmatched error so the slot is drawn again
+``model_cases``                         Record sequences from tests/cases/model_cases.txt:
+                                        crossings at distance 1 to 3 in both orders, snoop
+                                        crossings, snoops that take a writeback's data on each
+                                        snoop kind, the protocol models' counterexamples, and
+                                        cases that must fail, among them reads of a token in flight
+                                        to another row, of another agent and of a freed entry
+======================================  ============================================================
 
 3 Figures
 =========
@@ -118,11 +154,24 @@ choice.
 * An entry expires 16 (limit - 1) + 1 to 16 limit + 10 cycles after it is
   written. Entries of one slice that reach the limit together expire one
   at a time, each at most 4 cycles after the one before, and each
-  completion notice of the slice may hold an expiry back by 2 cycles more.
-* A completion that meets its entry's expiry either frees the entry or comes
-  after the expiry and is unmatched. Such entries therefore add as many age
-  errors as unmatched completions, which the bench checks in place of the
-  outcome of each one.
+  completion of the slice may hold an expiry back by 2 cycles more.
+* A completion that meets its entry's expiry frees the entry, and the age
+  error may or may not be raised. The bench requires no unmatched error
+  from such completions and at most one age error for each entry.
+* A snoop's token marks the RFO and WB entries on its row that hold that
+  token, of any agent, and not only those of the snooped tile.
+* Both sequences of the core reset run in full for a pulse of two cycles,
+  so the top takes the reset at edge 4 of the fall although `core_rst_n`
+  is sampled high again from edge 3.
+* The drain after a core reset ends within 8 cycles of DRAIN_LIMIT (4095),
+  counted from the first edge at which the top's logic runs again (edge 4
+  after the release).
+* `traceK_ready` is high again by edge 8 after the release. The datasheet
+  gives only the earliest edge (5), and the bench keeps the bound of the
+  previous revision.
+* Records that arrive in the drain after a core reset are untracked,
+  because REGION and SET_SLOT are back at their reset values. They count in
+  RECORDS_UNTRACKED and never reach a slice's DROPPED.
 * While a slice that an agent's masks reach holds P of its transactions,
   the agent stops on a draw for that slice within 12 x 2^n flits, where n
   is the number of slice bits that the masks reach. An enabled agent issues
@@ -176,6 +225,12 @@ The cases listed below are not tested yet.
   slot, row and kind that delays an expiry by one cycle goes unseen.
 * A core reset shorter than the ring node's handshake during an access,
   because the datasheet does not say when an access begins.
+* The slices' ``armed`` input in the drain after a core reset. No record can
+  be tracked in that time, because the configuration is at its reset
+  values, so a slice that checked records then would go unseen.
+* The taken mark of a writeback whose completion directly follows its
+  snoop, because the snoop has committed the same token that an unmarked
+  completion would commit.
 
 7 Scan shift and unknown states
 ===============================
@@ -198,13 +253,16 @@ eight slices, all seven chains pass (8,128, 8,128, 8,128, 816, 2,243,
 
 ``scripts/xprop_sim.sh`` runs ``tb/xprop/xprop_tb.sv``, a short bench of
 its own, on the RTL in Icarus with every register starting unknown. It
-holds both resets for four ring_clk edges, then arms a run over the ring
-and drives requests and trace records for about 2.3 us, and fails on the
-first unknown control output (``reqK_valid``, ``traceK_ready``,
-``err_trigger``, ``ring_out_valid``), or an unknown data output while
-its valid is high. It passes in 12 s. ``tests/xprop_bad.sh`` removes the
-reset of one register behind each of four outputs in copies of the RTL,
-and each copy fails on that output.
+holds both resets for four ring_clk edges, waits for the drain that follows
+the core reset, then arms a run over the ring and drives requests and trace
+records for about 2.3 us. It fails on the first unknown control output
+(``reqK_valid``, ``traceK_ready``, ``err_trigger``, ``ring_out_valid``), or an
+unknown data output while its valid is high. In the core reset the ports
+must be low after edge 3 and ``err_trigger`` after edge 4, because the
+outputs may stay unknown until then after power-up. It passes in 35 s, of
+which the drain takes about two thirds. ``tests/xprop_bad.sh`` removes the
+reset of one register behind each of four outputs in copies of the RTL, and
+each copy fails on that output.
 
 8 Protocol models
 =================

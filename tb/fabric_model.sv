@@ -33,6 +33,11 @@ module fabric_model (
   } queued_t;
 
   typedef struct {
+    record_t record;
+    int      due;
+  } deferred_t;
+
+  typedef struct {
     logic [63:0] sharers;
     logic [5:0]  owner;
     logic        owned;
@@ -63,6 +68,10 @@ module fabric_model (
   layout_t    layout                   = '0;
   int         stream_map               = MAP_HASHED;
   int         ready_percent            = 100;
+  int         ready_force   [8]        = '{default: -1};
+  bit         accepting                = 0;
+  int         overtake_percent         = 0;
+  int         overtake_delay           = 0;
   int         answer_delay             = 0;
   int         completion_first_percent = 50;
   bit         hold                     = 0;
@@ -92,6 +101,7 @@ module fabric_model (
   line_state_t lines     [logic [39:0]];
   logic [7:0]  residents [8][$];
   waiting_t    waiting   [$];
+  deferred_t   deferred  [$];
   job_t        jobs      [$];
   record_t     lane_records [4][4][$];
   logic [39:0] lane_line    [4][4];
@@ -111,6 +121,8 @@ module fabric_model (
   int          cross_toggle    = 0;
   int          back_invalidations = 0;
   int          crossings       = 0;
+  int          overtakes       = 0;
+  int          low_edges       = 0;
   logic [3:0]  ready_before    = '0;
   bit          ready_known     = 0;
 
@@ -129,6 +141,7 @@ module fabric_model (
   // --------------------------------------------------------------------------
   always @(posedge core_clk) begin
     cycle++;
+    low_edges = core_rst_n ? 0 : low_edges + 1;
     if (ready_known && core_rst_n && trace_ready != ready_before)
       fail($sformatf("trace_ready changed from %01h to %01h between edges", ready_before, trace_ready));
     for (int k = 0; k < 4; k++)
@@ -146,13 +159,21 @@ module fabric_model (
   always @(negedge core_clk) begin
 
     // Injection stops. A flit that will be taken at the next edge is answered
-    // now, so its first record can be taken at that same edge.
+    // now, so its first record can be taken at that same edge. The ports stay
+    // open up to edge 3 of a core reset.
     for (int a = 0; a < 8; a++) begin
-      req_ready[a] = $urandom_range(99) < ready_percent;
-      if (core_rst_n && req_valid[a] && req_ready[a]) receive(a, flit_t'(req_data[a]));
+      req_ready[a] = ready_force[a] >= 0 ? ready_force[a][0] : $urandom_range(99) < ready_percent;
+      if (accepting && low_edges < 3 && req_valid[a] && req_ready[a]) receive(a, flit_t'(req_data[a]));
     end
 
-    // Flits due for an answer, then background traffic
+    // Overtaken writebacks, then flits due for an answer, then background traffic
+    for (int i = 0; i < deferred.size(); i++)
+      if (deferred[i].due <= cycle) begin
+        emit(home_stream(deferred[i].record.line), deferred[i].record.kind, deferred[i].record.tile,
+             deferred[i].record.line, 1'b1, deferred[i].record.tag, deferred[i].record.token);
+        deferred.delete(i);
+        i--;
+      end
     for (int i = 0; i < waiting.size(); i++)
       if (waiting[i].due <= cycle) begin
         answer(waiting[i].agent, waiting[i].flit);
@@ -362,7 +383,9 @@ module fabric_model (
         state.owned   = 1'b1;
         state.token   = written;
       end
-      OP_WB: begin
+      OP_WB: if (has_tag && overtake_percent > 0 && $urandom_range(99) < overtake_percent) begin
+        overtake(k, tile, line, tag, written, state);
+      end else begin
         if (crossing_order == CROSS_ALTERNATE) begin
           cross_toggle++;
           crossing_order = cross_toggle % 2 ? CROSS_READ_FIRST : CROSS_WRITE_FIRST;
@@ -402,6 +425,31 @@ module fabric_model (
       end
     endcase
     lines[line] = state;
+  endfunction
+
+  // Another tile's RFO reaches the home while the writeback is still in
+  // flight. The snoop carries the writeback's token, and the home completes
+  // the writeback later, after the other tile's write.
+  function automatic void overtake(int k, int tile, logic [39:0] line, logic [5:0] tag, logic [15:0] written,
+                                   ref line_state_t state);
+    int taker;
+    taker = other_tile(tile);
+    overtakes++;
+    emit(k, SNOOP_INV, tile, line, 1'b0, 6'd0, written);
+    state.sharers[tile] = 1'b0;
+    if (state.owned && state.owner == tile) state.owned = 1'b0;
+    state.token = written;
+    invalidate_others(k, line, state, taker);
+    background_token++;
+    if (background_token == 16'd0) background_token = 16'h0101;
+    emit(k, GRANT_E, taker, line, 1'b0, 6'd0, 16'd0);
+    emit(k, CMP_WR, taker, line, 1'b0, 6'd0, background_token);
+    state.sharers = 64'd1 << taker;
+    state.owner   = 6'(taker);
+    state.owned   = 1'b1;
+    state.token   = background_token;
+    deferred.push_back('{record: '{line: line, token: written, tag: tag, has_tag: 1'b1, tile: 6'(tile), kind: CMP_WR},
+                         due: cycle + $urandom_range(1, overtake_delay > 0 ? overtake_delay : 1)});
   endfunction
 
   // Several background transactions interleaved on one stream, one line each
@@ -535,7 +583,11 @@ module fabric_model (
 
   function automatic bit empty();
     return streams[0].size() == 0 && streams[1].size() == 0 && streams[2].size() == 0 &&
-           streams[3].size() == 0 && waiting.size() == 0;
+           streams[3].size() == 0 && waiting.size() == 0 && deferred.size() == 0;
+  endfunction
+
+  function automatic logic [15:0] line_token(logic [39:0] line);
+    return lines.exists(line) ? lines[line].token : 16'd0;
   endfunction
 
   function automatic void forget_line(logic [39:0] line);
@@ -549,6 +601,60 @@ module fabric_model (
 
   function automatic int total_accepted();
     return accepted[0] + accepted[1] + accepted[2] + accepted[3];
+  endfunction
+
+  // Back to the state at time zero, for the next run in the same simulation
+  function automatic void restart();
+    layout             = '0;
+    stream_map         = MAP_HASHED;
+    ready_percent      = 100;
+    accepting          = 1'b0;
+    overtake_percent   = 0;
+    overtake_delay     = 0;
+    answer_delay       = 0;
+    completion_first_percent = 50;
+    hold               = 1'b0;
+    crossing           = CROSS_OFF;
+    background_percent = 0;
+    fill               = 1'b0;
+    untracked_percent  = 0;
+    idle_percent       = 0;
+    slice_set          = 8'hFF;
+    lanes              = 0;
+    directory          = 1'b1;
+    weights            = '{40, 25, 15, 20};
+    for (int a = 0; a < 8; a++) begin
+      ready_force[a]   = -1;
+      capture_agent[a] = 1'b0;
+      drop_next[a]     = 0;
+      corrupt_next[a]  = 0;
+      received[a]      = 0;
+      set_target(a, -1, 0, 0, -1);
+      residents[a].delete();
+    end
+    for (int k = 0; k < 4; k++) begin
+      streams[k].delete();
+      held[k].delete();
+      gap_left[k] = 0;
+      gap_set[k]  = 1'b0;
+      offering[k] = 1'b0;
+      accepted[k] = 0;
+      for (int l = 0; l < 4; l++) begin
+        lane_records[k][l].delete();
+        lane_busy[k][l] = 1'b0;
+      end
+    end
+    lines.delete();
+    waiting.delete();
+    deferred.delete();
+    jobs.delete();
+    captured.delete();
+    captured_agent.delete();
+    trace_valid        = '0;
+    back_invalidations = 0;
+    crossings          = 0;
+    overtakes          = 0;
+    cross_toggle       = 0;
   endfunction
 
 endmodule

@@ -34,6 +34,10 @@ module reference_model (
   // each slice that its draws reach
   localparam int HOLD_DRAWS = 12;
 
+  // The drain after a core reset ends within this many cycles of DRAIN_LIMIT
+  // counted from the first edge at which the top runs again
+  localparam int RESET_DRAIN_SLACK = 8;
+
   localparam int EXPECT_LOW  = 0;
   localparam int EXPECT_HIGH = 1;
   localparam int EXPECT_ANY  = 2;
@@ -59,15 +63,9 @@ module reference_model (
     int          expiry_lo;
     int          expiry_hi;
     bit          racing;
+    bit          aged;
+    bit          taken;
   } transaction_t;
-
-  typedef struct {
-    bit         valid;
-    logic [2:0] slice;
-    logic [7:0] row;
-    logic [2:0] kind;
-    int         deadline;
-  } stray_t;
 
   typedef struct {
     event_t     captured;
@@ -91,8 +89,17 @@ module reference_model (
   int  cycle        = 0;
   bit  checking     = 0;
   bit  in_reset     = 1;
-  int  reset_fall   = 0;
+  int  reset_take   = 0;
   int  reset_rise   = -FAR;
+  bit  rise_pending = 0;
+
+  // Core reset path: two synchronizer flops, the top's reset register, the
+  // slices' reset register and the port-open registers
+  bit  sync_first     = 0;
+  bit  sync_second    = 0;
+  bit  top_running    = 0;
+  bit  slices_running = 0;
+  bit  ports_open     = 0;
 
   layout_t     layout;
   logic [15:0] drain_limit;
@@ -109,13 +116,13 @@ module reference_model (
   int exit_hi       = -FAR;
   int drain_lo      = 0;
   int drain_hi      = 0;
+  bit reset_drain   = 0;
+  int reset_exit_lo = FAR;
+  int reset_exit_hi = -FAR;
   int last_outstanding_change = 0;
 
   row_t         rows          [8][256];
   transaction_t transactions  [8][8];
-  transaction_t expired       [8][8];
-  stray_t       strays        [8][8];
-  int           owed          [8][8];
   int           slot_freed_at [8][8];
   int           burst_end     [8];
   int           burst_agent   [8][$];
@@ -192,6 +199,9 @@ module reference_model (
     arm_hi      = -FAR;
     exit_lo     = FAR;
     exit_hi     = -FAR;
+    reset_drain   = 1'b0;
+    reset_exit_lo = FAR;
+    reset_exit_hi = -FAR;
     for (int a = 0; a < 8; a++) begin
       agent_control[a] = '0;
       agent_mix[a]     = '0;
@@ -209,9 +219,6 @@ module reference_model (
       clear_draw_stats(a);
       for (int s = 0; s < 8; s++) begin
         transactions[a][s] = '{default: 0};
-        expired[a][s]      = '{default: 0};
-        strays[a][s]       = '{default: 0};
-        owed[a][s]         = 0;
         slot_freed_at[a][s] = -FAR;
         room_count[a][s]   = 0;
       end
@@ -262,33 +269,45 @@ module reference_model (
   // Cycle by cycle
   // --------------------------------------------------------------------------
   always @(posedge core_clk) begin
+    bit closed, top_reset;
     cycle++;
-    if (!core_rst_n) begin
+
+    // Reset path, from the values before this edge
+    closed         = !ports_open;
+    top_reset      = !top_running;
+    ports_open     = sync_second && slices_running;
+    slices_running = top_running;
+    top_running    = sync_second;
+    sync_second    = sync_first;
+    sync_first     = core_rst_n;
+
+    // Edge 1 of the rise
+    if (core_rst_n && rise_pending) reset_rise = cycle;
+    rise_pending = !core_rst_n;
+
+    // Ports close one edge before the top's logic takes reset
+    if (checking && closed) begin
+      if (req_valid != '0) fail($sformatf("req_valid %02h while core reset holds the ports closed", req_valid));
+      if (trace_ready != '0) fail($sformatf("trace_ready %01h while core reset holds the ports closed", trace_ready));
+    end
+
+    if (top_reset) begin
       if (!in_reset) begin
         in_reset   = 1'b1;
-        reset_fall = cycle;
+        reset_take = cycle;
         clear_state();
       end
-      if (checking) begin
-        if (req_valid != '0) fail($sformatf("req_valid %02h during core reset", req_valid));
-        if (trace_ready != '0) fail($sformatf("trace_ready %01h during core reset", trace_ready));
-        if (err_trigger && cycle - reset_fall >= 2) fail("err_trigger high during core reset");
-      end
-      for (int a = 0; a < 8; a++) begin
-        earlier_valid[a] = 1'b0;
-        earlier_taken[a] = 1'b0;
-      end
-      earlier_valid_all = '0;
+      if (checking && err_trigger && cycle > reset_take) fail("err_trigger high during core reset");
     end else begin
-      if (in_reset) begin
-        in_reset   = 1'b0;
-        reset_rise = cycle;
-        for (int k = 0; k < 4; k++) last_stream_accept[k] = cycle;
-      end
+      if (in_reset) leave_reset();
       if (checking) begin
-        watch_ready();
-        watch_requests();
-        watch_trace();
+        if (closed) begin
+          for (int k = 0; k < 4; k++) last_stream_accept[k] = cycle;
+        end else begin
+          watch_ready();
+          watch_requests();
+          watch_trace();
+        end
         ageing();
         drain_exit();
         if (run_state == ARMED)
@@ -296,9 +315,29 @@ module reference_model (
         watch_trigger();
       end
     end
+    if (closed || top_reset) begin
+      for (int a = 0; a < 8; a++) begin
+        earlier_valid[a] = 1'b0;
+        earlier_taken[a] = 1'b0;
+      end
+      earlier_valid_all = '0;
+    end
     count_history[cycle % HISTORY] = counts;
     top_history[cycle % HISTORY]   = top_counts;
   end
+
+  // The top runs again draining, with the slices' armed input low, whatever
+  // the agents held before the reset
+  function automatic void leave_reset();
+    in_reset    = 1'b0;
+    run_state   = DRAINING;
+    reset_drain = 1'b1;
+    drain_lo    = cycle;
+    drain_hi    = cycle;
+    exit_lo     = FAR;
+    exit_hi     = -FAR;
+    for (int k = 0; k < 4; k++) last_stream_accept[k] = cycle;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Trace stream ready
@@ -454,32 +493,12 @@ module reference_model (
     // Table entry
     transactions[a][slot] = '{valid: 1'b1, opcode: flit.opcode, slice: slice[2:0], row: row[7:0],
                               token: flit.token, loaded: loaded, expiry_lo: 0, expiry_hi: 0,
-                              racing: race_slices[slice]};
+                              racing: race_slices[slice], aged: 1'b0, taken: 1'b0};
     if (age_limit != 0) begin
       transactions[a][slot].expiry_lo = loaded + 3 + 16 * (int'(age_limit) - 1) + 1;
       transactions[a][slot].expiry_hi = loaded + 3 + 16 * int'(age_limit) + 10;
     end
     last_table_change[slice] = loaded;
-    stray_reissue(a, slot, loaded);
-  endfunction
-
-  // A late completion of an expired transaction matches a new one of the
-  // same tag whose notice reaches the table before the record reaches S1
-  function automatic void stray_reissue(int a, int slot, int loaded);
-    transaction_t entry;
-    stray_t stray;
-    entry = transactions[a][slot];
-    stray = strays[a][slot];
-    strays[a][slot].valid = 1'b0;
-    if (!stray.valid || loaded + 3 > stray.deadline || stray.slice != entry.slice || stray.row != entry.row ||
-        !opcode_matches(entry.opcode, stray.kind))
-      return;
-    entry.racing = 1'b1;
-    transactions[a][slot].valid = 1'b0;
-    owed[a][slot]++;
-    expired[a][slot]    = entry;
-    slot_freed_at[a][slot] = entry.expiry_hi;
-    race_error(entry.slice, loaded, entry.expiry_hi);
   endfunction
 
   // A drawn request is held until its slice has room, so an agent whose
@@ -543,7 +562,7 @@ module reference_model (
   function automatic void record_in(int k, record_t record, int accepted, bit contended);
     logic [10:0] key;
     int slice, row, agent, slot, lag;
-    bit is_completion, matched, inflight_token, leaving, open_race;
+    bit is_completion, matched, inflight_token, leaving;
     row_t state;
     logic [4:0] classes;
     event_t failed;
@@ -559,7 +578,7 @@ module reference_model (
     last_slice_record[slice] = accepted;
     if (accepted >= arm_lo && accepted <= arm_hi)
       fail($sformatf("bench: record on stream %0d while the engine arms", k));
-    if (run_state == IDLE) begin
+    if (run_state == IDLE || reset_drain) begin
       counts[slice][COUNT_DROPPED]++;
       return;
     end
@@ -576,42 +595,22 @@ module reference_model (
     end
     lag = 3 + (contended ? CONTENTION : 0);
 
-    // Table match when the record enters the slice
-    matched   = 1'b0;
-    open_race = 1'b0;
-    own       = '{default: 0};
+    // Table match when the record enters the slice. A completion that meets
+    // its entry's expiry frees the entry either way, and the age error may
+    // or may not be raised.
+    matched = 1'b0;
+    own     = '{default: 0};
     agent   = record.tag[5:3];
     slot    = record.tag[2:0];
     if (is_completion && record.has_tag) begin
       own = transactions[agent][slot];
       matched = own.valid && own.slice == slice && own.row == row && opcode_matches(own.opcode, record.kind);
-      if (matched && own.racing && own.expiry_lo != 0 && accepted + lag >= own.expiry_lo - 2) begin
-        open_race = 1'b1;
-        matched   = 1'b0;
-        transactions[agent][slot].valid = 1'b0;
-        slot_freed_at[agent][slot] = accepted + lag < own.expiry_hi ? accepted + lag : own.expiry_hi;
-        last_table_change[slice]   = accepted + lag;
-        last_agent_change          = accepted + lag;
-        last_outstanding_change    = accepted;
-        race_error(slice, accepted, accepted + lag);
-      end else if (!matched && owed[agent][slot] > 0) begin
-        open_race = 1'b1;
-        owed[agent][slot]--;
-        expired[agent][slot].valid = 1'b0;
-        strays[agent][slot] = '{valid: 1'b1, slice: slice[2:0], row: row[7:0], kind: record.kind,
-                                deadline: accepted + lag};
-      end else if (matched && owed[agent][slot] > 0) begin
-        // The late completion of an expired transaction may take the new
-        // entry of its tag, whose own completion then finds none. The count
-        // of completions owed stays the same either way.
-      end else begin
-        if (matched && own.expiry_lo != 0 && accepted + lag >= own.expiry_lo - 2)
-          fail($sformatf("bench: completion of agent %0d slot %0d races its age expiry", agent, slot));
-        if (!matched && expired[agent][slot].valid && expired[agent][slot].slice == slice &&
-            expired[agent][slot].row == row && opcode_matches(expired[agent][slot].opcode, record.kind) &&
-            accepted + 3 <= expired[agent][slot].expiry_hi + 2)
-          fail($sformatf("bench: completion of agent %0d slot %0d races its age expiry", agent, slot));
+      if (matched && !own.aged && own.expiry_lo != 0 && accepted + lag >= own.expiry_lo - 2) begin
+        if (own.racing) race_error(slice, accepted, accepted + lag);
+        else fail($sformatf("bench: completion of agent %0d slot %0d races its age expiry", agent, slot));
       end
+      if (matched && own.aged && !own.racing && accepted + 3 <= own.expiry_hi + 2)
+        fail($sformatf("bench: completion of agent %0d slot %0d races its age expiry", agent, slot));
     end
     inflight_token = 1'b0;
     if (record.kind == CMP_RD)
@@ -637,12 +636,19 @@ module reference_model (
         if (state.owner == record.tile) state.owned = 1'b0;
       end
       SNOOP_DOWN: if (state.owner == record.tile) state.owned = 1'b0;
-      CMP_WR: begin
+      CMP_WR: if (!(matched && own.taken)) begin
         state.token      = record.token;
         state.data_check = 1'b1;
       end
       default: ;
     endcase
+
+    // A snoop that carries a token commits the write whose data the home took
+    if (record.kind >= SNOOP_INV && record.kind <= BACK_INV && record.token != 16'd0) begin
+      state.token      = record.token;
+      state.data_check = 1'b1;
+      take_writes(slice, row, record.token);
+    end
 
     // Checks
     classes    = '0;
@@ -651,7 +657,7 @@ module reference_model (
     classes[1] = (record.kind == CMP_RD && state.data_check && record.token != state.token && !inflight_token) ||
                  (record.kind == CMP_WR && record.has_tag && matched && record.token != own.token);
     classes[2] = state.known && state.stream != k[1:0];
-    classes[4] = is_completion && record.has_tag && !matched && !open_race;
+    classes[4] = is_completion && record.has_tag && !matched;
     if (!state.known) begin
       state.known  = 1'b1;
       state.stream = k[1:0];
@@ -675,6 +681,15 @@ module reference_model (
       raise(slice, failed, failed, classes, accepted + 5, accepted + 5 + (contended ? CONTENTION : 0), k,
             accepted, !contended);
     end
+  endfunction
+
+  function automatic void take_writes(int slice, int row, logic [15:0] token);
+    for (int a = 0; a < 8; a++)
+      for (int s = 0; s < 8; s++)
+        if (transactions[a][s].valid && transactions[a][s].slice == slice && transactions[a][s].row == row &&
+            (transactions[a][s].opcode == OP_RFO || transactions[a][s].opcode == OP_WB) &&
+            transactions[a][s].token == token)
+          transactions[a][s].taken = 1'b1;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -724,17 +739,16 @@ module reference_model (
           expire(a, s);
   endfunction
 
+  // An aged entry stays in the table, holds its slot and never expires again
   function automatic void expire(int a, int s);
     transaction_t entry;
     event_t failed, alternate;
     int bound;
     entry = transactions[a][s];
-    transactions[a][s].valid = 1'b0;
-    expired[a][s]            = entry;
-    last_outstanding_change  = cycle;
+    transactions[a][s].aged      = 1'b1;
+    transactions[a][s].expiry_lo = 0;
     bound = queue_expiry(entry.slice, a, s, entry.expiry_hi);
     if (entry.racing) begin
-      owed[a][s]++;
       race_error(entry.slice, entry.expiry_lo, bound);
       return;
     end
@@ -758,7 +772,7 @@ module reference_model (
     if (own_bound > bound) bound = own_bound;
     burst_agent[slice].push_back(a);
     burst_slot[slice].push_back(s);
-    burst_loaded[slice].push_back(expired[a][s].loaded);
+    burst_loaded[slice].push_back(transactions[a][s].loaded);
     stretch_burst(slice, bound);
     return bound;
   endfunction
@@ -768,17 +782,15 @@ module reference_model (
     foreach (burst_agent[slice][i]) begin
       int a = burst_agent[slice][i];
       int s = burst_slot[slice][i];
-      if (transactions[a][s].valid || expired[a][s].loaded != burst_loaded[slice][i]) continue;
-      slot_freed_at[a][s]  = bound;
-      expired[a][s].expiry_hi = bound;
+      if (!transactions[a][s].valid || !transactions[a][s].aged || transactions[a][s].loaded != burst_loaded[slice][i])
+        continue;
+      transactions[a][s].expiry_hi = bound;
     end
-    if (last_table_change[slice] < bound) last_table_change[slice] = bound;
-    if (last_agent_change < bound) last_agent_change = bound;
     if (last_slice_error[slice] < bound + 4) last_slice_error[slice] = bound + 4;
   endfunction
 
-  // An age error that a racing completion may or may not have prevented,
-  // always paired with an unmatched completion
+  // An age error that a completion at the same time may or may not have
+  // prevented
   function automatic void race_error(int slice, int lo, int hi);
     window_t window;
     races++;
@@ -851,6 +863,14 @@ module reference_model (
   function automatic void drain_exit();
     int lo, hi;
     if (run_state != DRAINING) return;
+    if (reset_drain) begin
+      reset_exit_lo = drain_lo + int'(drain_limit) - RESET_DRAIN_SLACK;
+      reset_exit_hi = drain_hi + int'(drain_limit) + RESET_DRAIN_SLACK;
+      exit_lo       = reset_exit_lo;
+      exit_hi       = reset_exit_hi;
+      if (cycle >= exit_hi) enter_idle();
+      return;
+    end
     lo = drain_lo + int'(drain_limit) - 2;
     hi = drain_hi + int'(drain_limit) + 8;
     if (outstanding_total() == 0) begin
@@ -866,7 +886,8 @@ module reference_model (
   endfunction
 
   function automatic void enter_idle();
-    run_state = IDLE;
+    run_state   = IDLE;
+    reset_drain = 1'b0;
     for (int a = 0; a < 8; a++)
       for (int s = 0; s < 8; s++) begin
         if (transactions[a][s].valid) slot_freed_at[a][s] = cycle;
@@ -883,11 +904,7 @@ module reference_model (
     for (int a = 0; a < 8; a++) begin
       sequence_next[a] = 13'd1;
       last_transfer[a] = -FAR;
-      for (int s = 0; s < 8; s++) begin
-        transactions[a][s].valid = 1'b0;
-        expired[a][s].valid      = 1'b0;
-        owed[a][s]               = 0;
-      end
+      for (int s = 0; s < 8; s++) transactions[a][s].valid = 1'b0;
     end
   endfunction
 
@@ -1001,20 +1018,19 @@ module reference_model (
       return;
     end
 
-    // Core reset during the access
-    if (in_reset && reset_fall < sent) begin
+    // Core reset during the access, from the edge at which the top takes it
+    if (in_reset && reset_take < sent) begin
       expect_status(what, status, STATUS_IN_RESET);
       clear_open = 1'b0;
       return;
     end
-    if (reset_fall >= sent - 2 && reset_fall <= received) begin
+    if (reset_take >= sent - 2 && reset_take <= received + 1) begin
       if (status != STATUS_DONE && status != STATUS_IN_RESET)
         fail($sformatf("%s across a core reset: status %0d", what, status));
       clear_open = 1'b0;
       return;
     end
-    if (reset_rise >= sent - 64 && reset_rise <= received && status != STATUS_DONE) begin
-      expect_status(what, status, STATUS_IN_RESET);
+    if (reset_rise >= sent - 64 && reset_rise <= received && status == STATUS_IN_RESET) begin
       clear_open = 1'b0;
       return;
     end
@@ -1025,7 +1041,8 @@ module reference_model (
 
   function automatic void top_access(string what, logic [7:0] address, bit write, logic [31:0] data,
                                      logic [1:0] status, logic [31:0] value, int sent, int received);
-    bit is_config;
+    bit is_config, reset_exit;
+    reset_exit = received >= reset_exit_lo && sent <= reset_exit_hi;
     is_config = address == REG_DRAIN_LIMIT || address == REG_AGE_LIMIT || address == REG_REGION ||
                 (address >= REG_SET_SLOT && address < REG_AGENT_CONTROL) ||
                 (address >= REG_AGENT_CONTROL && address < REG_RECORDS_ACCEPTED && address[1:0] != 2'd3);
@@ -1033,7 +1050,17 @@ module reference_model (
     // Run control
     if (address == REG_RUN_CONTROL) begin
       if (write) begin
-        if (data[0] && run_state == DRAINING) begin
+        if (data[0] && reset_exit && status == STATUS_DONE) begin
+          if (run_state == DRAINING) enter_idle();
+          arming = 1'b0;
+          arm_hi = received;
+          enter_armed();
+        end else if (data[0] && reset_exit) begin
+          expect_status(what, status, STATUS_REFUSED);
+          arming = 1'b0;
+          arm_lo = FAR;
+          arm_hi = -FAR;
+        end else if (data[0] && run_state == DRAINING) begin
           expect_status(what, status, STATUS_REFUSED);
         end else begin
           expect_status(what, status, STATUS_DONE);
@@ -1078,7 +1105,9 @@ module reference_model (
     // Configuration
     if (is_config) begin
       if (write) begin
-        if (run_state != IDLE || arming) begin
+        if (reset_exit && status == STATUS_DONE) begin
+          config_write(address, data);
+        end else if (reset_exit || run_state != IDLE || arming) begin
           expect_status(what, status, STATUS_REFUSED);
         end else begin
           expect_status(what, status, STATUS_DONE);
@@ -1147,7 +1176,7 @@ module reference_model (
     if (address == REG_ERROR_STATUS || address == REG_ERROR_EVENT_LOW || address == REG_ERROR_EVENT_HIGH) begin
       if (last_slice_error[slice] < sent && !expiry_near(slice, received + 16)) check_capture(what, slice, address, value);
     end else if (address == REG_INFLIGHT) begin
-      if (last_table_change[slice] < sent - 24 && !expiry_near(slice, received + 16)) begin
+      if (last_table_change[slice] < sent - 24) begin
         int n = 0;
         for (int a = 0; a < 8; a++)
           for (int s = 0; s < 8; s++)
@@ -1158,7 +1187,7 @@ module reference_model (
       int i = address - REG_EVENTS;
       int extra = i == COUNT_COMPLETIONS ? uncertain_completions[slice] :
                   i == COUNT_EVENTS || i == COUNT_DROPPED ? uncertain_events[slice] :
-                  i == COUNT_ERRORS + 3 || i == COUNT_ERRORS + 4 ? race_errors[slice] : 0;
+                  i == COUNT_ERRORS + 3 ? race_errors[slice] : 0;
       if (slice_quiet(slice, sent) && extra == 0) expect_value(what, value, counts[slice][i]);
       else if (slice_quiet(slice, sent)) expect_range(what, value, counts[slice][i], counts[slice][i] + extra);
       else expect_range(what, value, lower_counts[slice][i], counts[slice][i] + extra);

@@ -145,11 +145,16 @@ module stress_engine_tb;
         $isunknown({req_valid, req_data, trace_ready, err_trigger, ring_out_valid, ring_out_data, scan_out}))
       fail("unknown value on an output");
 
-  always @(negedge core_rst_n) begin
-    #0.05;
-    if (model.checking && (req_valid != '0 || trace_ready != '0))
-      fail($sformatf("req_valid %02h trace_ready %01h as core_rst_n falls", req_valid, trace_ready));
-  end
+  // Core outputs come from registers, so they move only at core_clk edges,
+  // also when core_rst_n falls or rises between edges
+  realtime last_core_edge = 0.0;
+
+  always @(posedge core_clk) last_core_edge = $realtime;
+
+  always @(req_valid, req_data, trace_ready, err_trigger)
+    if (model.checking && $realtime != last_core_edge)
+      fail($sformatf("core output changed %0.3f ns after a core_clk edge (core_rst_n %b, req_valid %02h, trace_ready %01h)",
+                     $realtime - last_core_edge, core_rst_n, req_valid, trace_ready));
 
   // --------------------------------------------------------------------------
   // Common steps
@@ -158,7 +163,19 @@ module stress_engine_tb;
     repeat (n) @(negedge core_clk);
   endtask
 
-  task automatic power_on();
+  // A later run of the same simulation starts from a clean bench. Unless
+  // told otherwise, power_on returns once the drain after the reset is over.
+  bit powered       = 1'b0;
+  int next_row [8]  = '{default: 0};
+
+  task automatic power_on(bit settle = 1'b1);
+    if (powered) begin
+      model.checking = 1'b0;
+      ring.checking  = 1'b0;
+      fabric.restart();
+      next_row = '{default: 0};
+    end
+    powered    = 1'b1;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (4) @(posedge ring_clk);
@@ -167,10 +184,22 @@ module stress_engine_tb;
     repeat (3) @(posedge ring_clk);
     @(negedge core_clk);
     #0.2;
-    core_rst_n     = 1'b1;
-    model.checking = 1'b1;
-    ring.checking  = 1'b1;
+    core_rst_n       = 1'b1;
+    model.checking   = 1'b1;
+    ring.checking    = 1'b1;
+    fabric.accepting = 1'b1;
     cycles(12);
+    if (settle) reset_drain();
+  endtask
+
+  // After a core reset the engine drains for DRAIN_LIMIT cycles, then idles.
+  // The model checks each read of the run state.
+  task automatic reset_drain();
+    logic [31:0] value;
+    read_reg(TOP_NODE, REG_RUN_CONTROL, value);
+    wait_idle(6000);
+    cycles(4);
+    read_reg(TOP_NODE, REG_RUN_CONTROL, value);
   endtask
 
   // One process carries out every register access, so the model's access
@@ -328,15 +357,6 @@ module stress_engine_tb;
       if (model.top_counts[2 + a] != 0 || a == every_class) read_reg(TOP_NODE, REG_AGENT_ISSUED + 8'(4 * a), value);
   endtask
 
-  task automatic finish_run();
-    check_registers();
-    model.final_checks();
-    $display("FIGURE cycles %0d", model.cycle);
-    if (failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d checks failed", failures);
-    $finish;
-  endtask
-
   // --------------------------------------------------------------------------
   // Directed records
   // --------------------------------------------------------------------------
@@ -477,8 +497,6 @@ module stress_engine_tb;
   // --------------------------------------------------------------------------
   // same_line: back-to-back records of one line at distance 1 to 3
   // --------------------------------------------------------------------------
-  int next_row [8] = '{default: 0};
-
   function automatic int fresh_row(int slice);
     next_row[slice]++;
     return next_row[slice] * 37 % 256;
@@ -599,6 +617,11 @@ module stress_engine_tb;
     arm();
     fabric.background_percent = 8;
 
+    // A quarter of the agents' writebacks are overtaken by another tile's
+    // RFO and completed up to 150 cycles later
+    fabric.overtake_percent = 25;
+    fabric.overtake_delay   = 150;
+
     // Late answers in one slice per agent fill its partition there, so every
     // entry holds writes and reads of in-flight tokens. Agent 1, which draws
     // slices 0 and 1, keeps its partition in slice 1 full and must hold every
@@ -611,7 +634,9 @@ module stress_engine_tb;
     clear_targets();
     fabric.background_percent = 0;
     drain();
+    $display("crossing: %0d writeback crossings, %0d overtaken writebacks", fabric.crossings, fabric.overtakes);
     if (fabric.crossings < 60) fail($sformatf("only %0d writeback crossings", fabric.crossings));
+    if (fabric.overtakes < 30) fail($sformatf("only %0d overtaken writebacks", fabric.overtakes));
   endtask
 
   // --------------------------------------------------------------------------
@@ -678,6 +703,10 @@ module stress_engine_tb;
     int k, other_stream, waited;
     power_on();
     setup_layout();
+
+    // Aged entries stay until their completion, so drains with lost flits
+    // run to the limit
+    write_reg(TOP_NODE, REG_DRAIN_LIMIT, 32'd1000);
     setup_agent(1, 1'b1, 1'b0, 90, 0, 0, MIX_RFO, 16'h0111);
     setup_agent(2, 1'b1, 1'b0, 70, 0, 0, MIX_WB, 16'h0222);
     fabric.answer_delay = 2;
@@ -820,9 +849,8 @@ module stress_engine_tb;
     for (int s = 0; s < 8; s++) read_reg(s, REG_ERROR_EVENT_LOW, value);
   endtask
 
-  // Completions sent around their entry's expiry. Each one either frees
-  // the entry or comes after the expiry and is unmatched, so the two error
-  // classes must grow together.
+  // Completions sent around their entry's expiry. Each one frees its entry,
+  // whether or not the entry has expired first, so none is unmatched.
   task automatic age_races();
     logic [31:0] expired_count, unmatched_count;
     int races_before;
@@ -852,10 +880,12 @@ module stress_engine_tb;
       int s = checked_slices[i];
       read_reg(s, REG_ERRORS + 8'd3, expired_count);
       read_reg(s, REG_ERRORS + 8'd4, unmatched_count);
-      if (expired_count - model.counts[s][COUNT_ERRORS + 3] != unmatched_count - model.counts[s][COUNT_ERRORS + 4])
-        fail($sformatf("slice %0d: %0d age errors and %0d unmatched completions where they must pair up", s,
-                       expired_count - model.counts[s][COUNT_ERRORS + 3],
-                       unmatched_count - model.counts[s][COUNT_ERRORS + 4]));
+      if (unmatched_count != model.counts[s][COUNT_ERRORS + 4])
+        fail($sformatf("slice %0d: %0d unmatched completions where %0d completions met their entry's expiry", s,
+                       unmatched_count - model.counts[s][COUNT_ERRORS + 4], model.race_errors[s]));
+      if (expired_count - model.counts[s][COUNT_ERRORS + 3] > model.race_errors[s])
+        fail($sformatf("slice %0d: %0d age errors from %0d racing entries", s,
+                       expired_count - model.counts[s][COUNT_ERRORS + 3], model.race_errors[s]));
       $display("slice %0d: %0d of %0d racing entries expired", s, expired_count - model.counts[s][COUNT_ERRORS + 3],
                model.race_errors[s]);
       write_reg(s, REG_CONTROL, 32'd1);
@@ -899,7 +929,12 @@ module stress_engine_tb;
     logic [39:0] line, known_line;
     bit clearing;
     int start;
-    power_on();
+    power_on(1'b0);
+
+    // Draining after the reset: configuration and arming are refused
+    write_status(TOP_NODE, REG_AGE_LIMIT, 32'd7, STATUS_REFUSED);
+    write_status(TOP_NODE, REG_RUN_CONTROL, 32'd1, STATUS_REFUSED);
+    write_status(TOP_NODE, REG_RUN_CONTROL, 32'd0, STATUS_DONE);
 
     // Reset values and unlisted addresses
     for (int address = 0; address < 8'h34; address++)
@@ -913,6 +948,7 @@ module stress_engine_tb;
         read_reg(s, REG_ERROR_STATUS, value);
       read_reg(s, REG_INFLIGHT + 8'd1, value);
     end
+    reset_drain();
 
     // Register widths and read-only registers
     write_reg(TOP_NODE, REG_REGION, 32'hFFFF_FFFF);
@@ -1095,14 +1131,20 @@ module stress_engine_tb;
       begin
         while (fabric.total_accepted() == accepted_before && model.cycle - released < 20) @(negedge core_clk);
         first_accept = model.cycle - released;
-        if (first_accept > 9) fail($sformatf("first record taken %0d edges after core reset", first_accept));
+        if (first_accept < 6 || first_accept > 9)
+          fail($sformatf("first record taken at edge %0d after the release of core reset", first_accept));
       end
     join
     read_reg(TOP_NODE, REG_TRIGGER, value);
 
-    // Stale records while idle: untracked first, then dropped once tracked
+    // Stale records: untracked while draining after the reset, where the
+    // configuration is refused, then dropped once tracked while idle
     wait_quiet(40);
     read_reg(TOP_NODE, REG_RECORDS_UNTRACKED, value);
+    read_reg(TOP_NODE, REG_RUN_CONTROL, value);
+    write_status(TOP_NODE, REG_REGION, {12'd0, REGION_VALUE}, STATUS_REFUSED);
+    write_status(TOP_NODE, REG_RUN_CONTROL, 32'd1, STATUS_REFUSED);
+    reset_drain();
     setup_layout();
     fabric.hold = 1'b0;
     if (fabric.held_count() == 0) fail("bench: no stale records held across the core reset");
@@ -1376,10 +1418,594 @@ module stress_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // overtaken_writeback: a snoop takes the data of a writeback in flight
+  // --------------------------------------------------------------------------
+  localparam int WRITER      = 2;
+  localparam int TAKER       = 5;
+  localparam int WRITER_TILE = 16;
+  localparam int TAKER_TILE  = 40;
+  localparam int READER_TILE = 33;
+
+  flit_t spare_flits [$];
+
+  // Flits of the writer and the taker that a phase does not use are kept
+  // and completed by hand at its end
+  task automatic agent_flit(int agent, logic [1:0] opcode, int slot, output flit_t found);
+    flit_t flit;
+    int a, waited;
+    bit done;
+    done   = 1'b0;
+    waited = 0;
+    while (!done && waited < 6000) begin
+      while (fabric.captured.size() > 0 && !done) begin
+        flit = fabric.captured.pop_front();
+        a    = fabric.captured_agent.pop_front();
+        if (a == agent && flit.opcode == opcode && (slot < 0 || flit.tag[2:0] == slot)) begin
+          found = flit;
+          done  = 1'b1;
+        end else begin
+          spare_flits.push_back(flit);
+        end
+      end
+      if (!done) begin
+        @(negedge core_clk);
+        waited++;
+      end
+    end
+    if (!done) fail($sformatf("bench: agent %0d issued no flit of opcode %0d in 6000 cycles", agent, opcode));
+  endtask
+
+  task automatic close_overtake(logic [39:0] line, logic [15:0] committed);
+    flit_t flit;
+    int k;
+    k = fabric.home_stream(line);
+    write_status(TOP_NODE, REG_RUN_CONTROL, 32'd0, STATUS_DONE);
+    cycles(8);
+    while (fabric.captured.size() > 0) begin
+      spare_flits.push_back(fabric.captured.pop_front());
+      void'(fabric.captured_agent.pop_front());
+    end
+
+    // Copies dropped first, so that no completion finds an owner
+    send(k, SNOOP_INV, WRITER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, SNOOP_INV, TAKER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, SNOOP_INV, READER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    while (spare_flits.size() > 0) begin
+      flit = spare_flits.pop_front();
+      case (flit.opcode)
+        OP_RD: send(k, CMP_RD, 8 * flit.tag[5:3], flit.line, 1'b1, flit.tag, committed, 0);
+        OP_FL: send(k, CMP_FL, 8 * flit.tag[5:3], flit.line, 1'b1, flit.tag, 16'd0, 0);
+        default: begin
+          send(k, CMP_WR, 8 * flit.tag[5:3], flit.line, 1'b1, flit.tag, flit.token, 0);
+          committed = flit.token;
+        end
+      endcase
+    end
+    wait_idle(4000);
+    wait_quiet(40);
+    fabric.forget_line(line);
+  endtask
+
+  task automatic run_overtaken_writeback();
+    flit_t writeback, ownership, later, renewed;
+    logic [39:0] line;
+    logic [10:0] key;
+    int k, slice;
+    power_on();
+    setup_layout();
+    write_reg(TOP_NODE, REG_AGE_LIMIT, 32'd0);
+
+    // Both agents draw one line. The writer writes back, the taker takes
+    // ownership and writes back.
+    setup_agent(WRITER, 1'b1, 1'b0, 255, 0, 8'h00, MIX_WB, 16'h0F02);
+    setup_agent(TAKER, 1'b1, 1'b0, 200, 0, 8'h00, 32'h9999_9999, 16'h0F05);
+    fabric.capture_agent[WRITER] = 1'b1;
+    fabric.capture_agent[TAKER]  = 1'b1;
+
+    // Phase 1: the overtaken writeback completes after the taker's own
+    // writeback. Only the snoop commits its token.
+    arm();
+    agent_flit(WRITER, OP_WB, -1, writeback);
+    agent_flit(TAKER, OP_RFO, -1, ownership);
+    agent_flit(TAKER, OP_WB, -1, later);
+    line = writeback.line;
+    k    = fabric.home_stream(line);
+    void'(line_key(model.layout, line, key));
+    slice = key_slice(key);
+    if (ownership.line != line || later.line != line) fail("bench: writer and taker drew different lines");
+    model.classes_mark = '0;
+    send(k, GRANT_E, WRITER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, CMP_WR, WRITER_TILE, line, 1'b0, 6'd0, 16'h0C01, 0);
+    wait_quiet(24);
+    send(k, SNOOP_INV, WRITER_TILE, line, 1'b0, 6'd0, writeback.token, 0);
+    send(k, GRANT_E, TAKER_TILE, line, 1'b1, ownership.tag, 16'd0, 0);
+    send(k, CMP_WR, TAKER_TILE, line, 1'b1, ownership.tag, ownership.token, 0);
+    send(k, CMP_WR, TAKER_TILE, line, 1'b1, later.tag, later.token, 0);
+    wait_quiet(24);
+    send(k, CMP_WR, WRITER_TILE, line, 1'b1, writeback.tag, writeback.token, 0);
+    wait_quiet(24);
+    send(k, SNOOP_DOWN, TAKER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, GRANT_S, READER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, CMP_RD, READER_TILE, line, 1'b0, 6'd0, later.token, 0);
+    expect_classes("read of the last write after an overtaken writeback completes", 5'b00000);
+    if (err_trigger) fail("overtaken writeback: err_trigger high after a read of the last write");
+
+    // Neither the overtaken token, whose entry is freed, nor a token never
+    // written may be read
+    send(k, CMP_RD, READER_TILE, line, 1'b0, 6'd0, writeback.token, 0);
+    directed_error("read of an overtaken token after its entry is freed", slice, 5'b00010);
+    send(k, CMP_RD, READER_TILE, line, 1'b0, 6'd0, 16'h7A5A, 0);
+    directed_error("read of a token never written", slice, 5'b00010);
+
+    // The writer's next writeback takes the freed slot and entry. Its notice
+    // clears the mark, so its completion commits.
+    agent_flit(WRITER, OP_WB, writeback.tag[2:0], renewed);
+    send(k, CMP_WR, WRITER_TILE, line, 1'b1, renewed.tag, renewed.token, 0);
+    wait_quiet(24);
+    send(k, CMP_RD, READER_TILE, line, 1'b0, 6'd0, renewed.token, 0);
+    expect_classes("writeback in the entry of an overtaken one", 5'b00000);
+    close_overtake(line, renewed.token);
+
+    // Phase 2: the overtaken writeback completes before the taker's RFO, and
+    // its token is read before the taker's writeback
+    arm();
+    agent_flit(WRITER, OP_WB, -1, writeback);
+    agent_flit(TAKER, OP_RFO, -1, ownership);
+    agent_flit(TAKER, OP_WB, -1, later);
+    model.classes_mark = '0;
+    send(k, GRANT_E, WRITER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, CMP_WR, WRITER_TILE, line, 1'b0, 6'd0, 16'h0C02, 0);
+    wait_quiet(24);
+    send(k, SNOOP_INV, WRITER_TILE, line, 1'b0, 6'd0, writeback.token, 0);
+    send(k, CMP_WR, WRITER_TILE, line, 1'b1, writeback.tag, writeback.token, 0);
+    wait_quiet(24);
+    send(k, GRANT_S, READER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, CMP_RD, READER_TILE, line, 1'b0, 6'd0, writeback.token, 0);
+    expect_classes("read of an overtaken token after its completion", 5'b00000);
+    send(k, SNOOP_INV, READER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, GRANT_E, TAKER_TILE, line, 1'b1, ownership.tag, 16'd0, 0);
+    send(k, CMP_WR, TAKER_TILE, line, 1'b1, ownership.tag, ownership.token, 0);
+    send(k, CMP_WR, TAKER_TILE, line, 1'b1, later.tag, later.token, 0);
+    wait_quiet(24);
+    send(k, SNOOP_DOWN, TAKER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, GRANT_S, READER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, CMP_RD, READER_TILE, line, 1'b0, 6'd0, later.token, 0);
+    expect_classes("read of the taker's writeback", 5'b00000);
+    close_overtake(line, later.token);
+
+    // Phase 3: the overtaken writeback completes between the taker's RFO
+    // and its writeback, and the RFO's token is read
+    arm();
+    agent_flit(WRITER, OP_WB, -1, writeback);
+    agent_flit(TAKER, OP_RFO, -1, ownership);
+    model.classes_mark = '0;
+    send(k, GRANT_E, WRITER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, CMP_WR, WRITER_TILE, line, 1'b0, 6'd0, 16'h0C03, 0);
+    wait_quiet(24);
+    send(k, SNOOP_INV, WRITER_TILE, line, 1'b0, 6'd0, writeback.token, 0);
+    send(k, GRANT_E, TAKER_TILE, line, 1'b1, ownership.tag, 16'd0, 0);
+    send(k, CMP_WR, TAKER_TILE, line, 1'b1, ownership.tag, ownership.token, 0);
+    wait_quiet(24);
+    send(k, CMP_WR, WRITER_TILE, line, 1'b1, writeback.tag, writeback.token, 0);
+    wait_quiet(24);
+    send(k, SNOOP_DOWN, TAKER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, GRANT_S, READER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+    send(k, CMP_RD, READER_TILE, line, 1'b0, 6'd0, ownership.token, 0);
+    expect_classes("read of the RFO's token after an overtaken writeback completes", 5'b00000);
+    if (err_trigger) fail("overtaken writeback: err_trigger high after a read of the RFO's token");
+    close_overtake(line, ownership.token);
+    fabric.capture_agent[WRITER] = 1'b0;
+    fabric.capture_agent[TAKER]  = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_ports: request and trace ports across a core reset alone
+  // --------------------------------------------------------------------------
+  localparam int PORT_EDGES = 24;
+
+  function automatic logic [12:0] port_outputs();
+    return {err_trigger, trace_ready, req_valid};
+  endfunction
+
+  task automatic same_ports(logic [12:0] expected, string when);
+    if (port_outputs() != expected)
+      fail($sformatf("ports %04h %s, %04h just after the last edge", port_outputs(), when, expected));
+  endtask
+
+  // core_rst_n falls fall_phase ns after edge 0 and rises rise_phase ns after
+  // edge low_edges. Agents 0 to 3 hold their flits until agents 0 and 1 are
+  // ready for edge 3 and agents 2 and 3 from edge 4. Every stream offers
+  // records from edge 1 on.
+  task automatic port_pulse(real fall_phase, int low_edges, real rise_phase);
+    logic [12:0] after [PORT_EDGES];
+    int received_at [PORT_EDGES][4];
+    int accepted_at [PORT_EDGES][4];
+    int open_edge;
+    logic [39:0] line;
+
+    fabric.background_percent = 0;
+    fabric.hold               = 1'b1;
+    for (int a = 0; a < 4; a++) fabric.ready_force[a] = 0;
+    cycles(30);
+    wait_quiet(8);
+    if (req_valid[3:0] != 4'hF) fail($sformatf("bench: req_valid %02h, agents 0 to 3 hold no flit", req_valid));
+
+    @(posedge core_clk);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 5; i++) begin
+        line = {REGION_VALUE ^ 20'h00F00, 20'($urandom)};
+        send(k, GRANT_S, 50 + i, line, 1'b0, 6'd0, 16'd0, 0);
+      end
+    #0.02;
+    after[0] = port_outputs();
+    for (int i = 0; i < 4; i++) begin
+      received_at[0][i] = fabric.received[i];
+      accepted_at[0][i] = fabric.accepted[i];
+    end
+    #(fall_phase - 0.02);
+    same_ports(after[0], "before core_rst_n falls");
+    core_rst_n = 1'b0;
+    #0.001;
+    same_ports(after[0], "as core_rst_n falls");
+    #(core_period - fall_phase - 0.021);
+    same_ports(after[0], "just before edge 1");
+
+    for (int n = 1; n < PORT_EDGES; n++) begin
+      @(posedge core_clk);
+      #0.02;
+      after[n] = port_outputs();
+      for (int i = 0; i < 4; i++) begin
+        received_at[n][i] = fabric.received[i];
+        accepted_at[n][i] = fabric.accepted[i];
+      end
+      if (n == 2) begin
+        fabric.ready_force[0] = 1;
+        fabric.ready_force[1] = 1;
+      end
+      if (n == 3) begin
+        fabric.ready_force[2] = 1;
+        fabric.ready_force[3] = 1;
+      end
+      if (n == low_edges) begin
+        #(rise_phase - 0.02);
+        same_ports(after[n], "before core_rst_n rises");
+        core_rst_n = 1'b1;
+        #0.001;
+        same_ports(after[n], "as core_rst_n rises");
+        #(core_period - rise_phase - 0.021);
+      end else begin
+        #(core_period - 0.04);
+      end
+      same_ports(after[n], $sformatf("just before edge %0d", n + 1));
+    end
+
+    // Open up to edge 3, closed from edge 3 until edge 5 after the release
+    if (after[2][11:8] != 4'hF || after[2][3:0] != 4'hF)
+      fail($sformatf("ports %03h after edge 2 of a core reset, every stream and agents 0 to 3 still open expected",
+                     after[2][11:0]));
+    for (int n = 3; n <= low_edges + 4; n++)
+      if (after[n][11:0] != '0) fail($sformatf("ports %03h after edge %0d of a core reset held for %0d edges",
+                                               after[n][11:0], n, low_edges));
+
+    // Flits taken at edge 3 and none later, records at edges 1 to 3 and
+    // none while closed
+    for (int a = 0; a < 2; a++)
+      if (received_at[3][a] - received_at[2][a] != 1)
+        fail($sformatf("agent %0d flit not taken at edge 3 of the core reset", a));
+    for (int a = 0; a < 4; a++)
+      if (received_at[PORT_EDGES - 1][a] != received_at[3][a])
+        fail($sformatf("agent %0d flit taken after edge 3 of the core reset", a));
+    for (int k = 0; k < 4; k++) begin
+      if (accepted_at[3][k] - accepted_at[0][k] != 3)
+        fail($sformatf("stream %0d took %0d records at edges 1 to 3 of the core reset", k,
+                       accepted_at[3][k] - accepted_at[0][k]));
+      if (accepted_at[low_edges + 5][k] != accepted_at[3][k])
+        fail($sformatf("stream %0d took a record while closed", k));
+
+      // The record waiting through the reset goes at the first ready edge
+      open_edge = -1;
+      for (int n = low_edges + 5; n < PORT_EDGES - 1; n++)
+        if (open_edge < 0 && after[n][8 + k]) open_edge = n;
+      if (open_edge < 0)
+        fail($sformatf("trace%0d_ready still low %0d edges after the release", k, PORT_EDGES - low_edges - 2));
+      else if (accepted_at[open_edge + 1][k] != accepted_at[open_edge][k] + 1)
+        fail($sformatf("stream %0d: record offered when ready rose at edge %0d was not taken", k, open_edge));
+    end
+
+    for (int a = 0; a < 8; a++) fabric.ready_force[a] = -1;
+    fabric.hold = 1'b0;
+    fabric.release_held();
+  endtask
+
+  task automatic run_reset_ports();
+    real fall_phase [5] = '{0.05, 0.30, 0.55, 0.85, 1.08};
+    int  low_edges  [5] = '{6, 3, 9, 2, 4};
+    real rise_phase [5] = '{0.40, 0.70, 0.10, 0.95, 0.62};
+    logic [31:0] value;
+    power_on();
+    for (int p = 0; p < 5; p++) begin
+
+      // One set slot and six agents on their reset mix and seed keep the
+      // configuration after each reset short
+      write_reg(TOP_NODE, REG_REGION, {12'd0, REGION_VALUE});
+      write_reg(TOP_NODE, REG_SET_SLOT, {1'b1, 19'd0, set_index(0)});
+      fabric.layout = model.layout;
+      for (int a = 0; a < 6; a++)
+        write_reg(TOP_NODE, REG_AGENT_CONTROL + 8'(4 * a), {8'h0F, 5'd0, 3'd0, 8'(4 + a), 7'd0, 1'b1});
+      fabric.ready_percent = 50;
+      arm();
+      fabric.background_percent = 5;
+      cycles(150);
+      port_pulse(fall_phase[p], low_edges[p], rise_phase[p]);
+      fabric.ready_percent = 100;
+      wait_quiet(20);
+      read_reg(TOP_NODE, REG_RECORDS_ACCEPTED, value);
+      read_reg(TOP_NODE, REG_RECORDS_UNTRACKED, value);
+      reset_drain();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // drain_restart: disarm with every slot out, then arm again
+  // --------------------------------------------------------------------------
+  task automatic run_drain_restart();
+    logic [31:0] value;
+    int waited, disarmed;
+    power_on();
+    setup_layout();
+    write_reg(TOP_NODE, REG_AGE_LIMIT, 32'd64);
+    write_reg(TOP_NODE, REG_DRAIN_LIMIT, 32'd3000);
+
+    // Agent 0 spreads over the slices, agent 1 draws one line
+    setup_agent(0, 1'b1, 1'b0, 0, 7, 8'hFF, MIX_ALL, 16'h0D01);
+    setup_agent(1, 1'b1, 1'b0, 0, 0, 8'h00, MIX_ALL, 16'h0D02);
+    fabric.answer_delay = 4;
+    for (int round = 0; round < 2; round++) begin
+      fabric.hold = 1'b1;
+      arm();
+      waited = 0;
+      while ((model.outstanding_in(0) != 8 || model.outstanding_in(1) != PARTITION) && waited < 1000) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(30);
+      if (model.outstanding_in(0) != 8 || model.outstanding_in(1) != PARTITION)
+        fail($sformatf("agents 0 and 1 hold %0d and %0d transactions, 8 and %0d expected", model.outstanding_in(0),
+                       model.outstanding_in(1), PARTITION));
+      read_reg(TOP_NODE, REG_OUTSTANDING, value);
+      if (value[7:0] != 8'h68) fail($sformatf("OUTSTANDING %08h with every slot out", value));
+      if (round == 1) break;
+
+      // The completions arrive while draining, and the drain ends on them
+      write_status(TOP_NODE, REG_RUN_CONTROL, 32'd0, STATUS_DONE);
+      disarmed = model.cycle;
+      fabric.hold = 1'b0;
+      fabric.release_held();
+      do read_reg(TOP_NODE, REG_RUN_CONTROL, value);
+      while (value != IDLE && model.cycle - disarmed < 4000);
+      if (value != IDLE || model.cycle - disarmed > 1500)
+        fail($sformatf("drain with every slot out left after %0d cycles, DRAIN_LIMIT 3000", model.cycle - disarmed));
+      wait_idle(4000);
+      read_reg(TOP_NODE, REG_OUTSTANDING, value);
+      if (value != 0) fail($sformatf("OUTSTANDING %08h after the drain", value));
+      for (int s = 0; s < 8; s++) begin
+        read_reg(s, REG_INFLIGHT, value);
+        if (value != 0) fail($sformatf("slice %0d INFLIGHT %0d after the drain", s, value));
+      end
+    end
+
+    // All slots in use again. No entry from before the drain ages out.
+    fabric.hold = 1'b0;
+    fabric.release_held();
+    fabric.background_percent = 5;
+    cycles(64 * 16 + 300);
+    if (err_trigger) fail("err_trigger high after arming again");
+    for (int s = 0; s < 8; s++) begin
+      read_reg(s, REG_ERRORS + 8'd3, value);
+      if (value != 0) fail($sformatf("slice %0d counts %0d age errors after arming again", s, value));
+    end
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // late_completion: completions after a core reset and after an expiry
+  // --------------------------------------------------------------------------
+  task automatic next_agent_flit(int agent, output flit_t flit);
+    int waited = 0;
+    while (fabric.captured.size() == 0 && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (fabric.captured.size() == 0) begin
+      fail($sformatf("bench: agent %0d issued no flit in 2000 cycles", agent));
+      flit = '0;
+      return;
+    end
+    flit = fabric.captured.pop_front();
+    void'(fabric.captured_agent.pop_front());
+  endtask
+
+  // Answers every flit that an agent issues, and counts those on slot 0
+  bit responding      = 1'b0;
+  int responded       = 0;
+  int responded_first = 0;
+
+  task automatic respond_flits(int agent);
+    flit_t flit;
+    while (responding) begin
+      @(negedge core_clk);
+      while (fabric.captured.size() > 0) begin
+        flit = fabric.captured.pop_front();
+        void'(fabric.captured_agent.pop_front());
+        responded++;
+        if (flit.tag[2:0] == 3'd0) responded_first++;
+        fabric.answer_flit(agent, flit);
+      end
+    end
+  endtask
+
+  task automatic run_late_completion();
+    flit_t stale, flit, kept;
+    logic [31:0] value;
+    logic [39:0] line;
+    logic [10:0] key;
+    int k, slice, waited;
+
+    // A read accepted by the die before a core reset
+    power_on();
+    setup_layout();
+    setup_agent(2, 1'b1, 1'b0, 255, 0, 8'h00, MIX_RD, 16'h0E02);
+    fabric.capture_agent[2] = 1'b1;
+    arm();
+    next_agent_flit(2, stale);
+    if (stale.opcode != OP_RD || stale.tag != {3'd2, 3'd0})
+      fail($sformatf("agent 2's first flit %024h is not a read on slot 0", stale));
+    line = stale.line;
+    k    = fabric.home_stream(line);
+    cycles(20);
+    @(negedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    cycles(10);
+    #0.2;
+    core_rst_n = 1'b1;
+    cycles(12);
+
+    // Draining after the reset: arming and configuration are refused, and
+    // the read's completion counts as untracked, because the configuration
+    // is back at its reset values
+    read_reg(TOP_NODE, REG_RUN_CONTROL, value);
+    if (value != DRAINING) fail($sformatf("run state %0d after a core reset, draining expected", value));
+    write_status(TOP_NODE, REG_RUN_CONTROL, 32'd1, STATUS_REFUSED);
+    write_status(TOP_NODE, REG_REGION, {12'd0, REGION_VALUE}, STATUS_REFUSED);
+    write_status(TOP_NODE, REG_AGENT_CONTROL + 8'd8, 32'h0000_FF01, STATUS_REFUSED);
+    cycles(200);
+    send(k, GRANT_S, 16, line, 1'b1, stale.tag, 16'd0, 0);
+    send(k, CMP_RD, 16, line, 1'b1, stale.tag, 16'd0, 0);
+    wait_quiet(40);
+    read_reg(TOP_NODE, REG_RECORDS_ACCEPTED, value);
+    read_reg(TOP_NODE, REG_RECORDS_UNTRACKED, value);
+    if (value != 2) fail($sformatf("RECORDS_UNTRACKED %0d after the stale completion, 2 expected", value));
+    for (int s = 0; s < 8; s++) read_reg(s, REG_DROPPED, value);
+    if (err_trigger) fail("stale completion raised err_trigger while draining");
+    while (model.cycle + 1000 < model.reset_exit_lo) begin
+      write_status(TOP_NODE, REG_RUN_CONTROL, 32'd1, STATUS_REFUSED);
+      write_status(TOP_NODE, REG_AGE_LIMIT, 32'd9, STATUS_REFUSED);
+    end
+    reset_drain();
+
+    // Slot 0 takes a writeback to the same row, which completes alone
+    setup_layout();
+    setup_agent(2, 1'b1, 1'b0, 255, 0, 8'h00, MIX_WB, 16'h0E03);
+    model.classes_mark = '0;
+    arm();
+    next_agent_flit(2, flit);
+    if (flit.opcode != OP_WB || flit.tag != stale.tag || flit.line != line)
+      fail($sformatf("agent 2's first flit after the reset %024h, a writeback on slot 0 of line %010h expected", flit,
+                     line));
+    fabric.capture_agent[2] = 1'b0;
+    fabric.answer_flit(2, flit);
+    cycles(600);
+    expect_classes("writeback on the slot of a read lost in a core reset", 5'b00000);
+    void'(line_key(model.layout, line, key));
+    slice = key_slice(key);
+    read_reg(slice, REG_ERRORS + 8'd4, value);
+    drain();
+
+    // An entry that ages out keeps its slot until its late completion
+    write_reg(TOP_NODE, REG_AGE_LIMIT, 32'd4);
+    setup_agent(2, 1'b0, 1'b0, 0, 0, 8'h00, MIX_RD, 16'd0);
+    setup_agent(3, 1'b1, 1'b0, 200, 0, 8'h00, MIX_RD, 16'h0E04);
+    fabric.capture_agent[3] = 1'b1;
+    model.classes_mark = '0;
+    arm();
+    next_agent_flit(3, kept);
+    if (kept.tag != {3'd3, 3'd0}) fail($sformatf("agent 3's first flit %024h is not on slot 0", kept));
+    line = kept.line;
+    k    = fabric.home_stream(line);
+    void'(line_key(model.layout, line, key));
+    slice = key_slice(key);
+    responding = 1'b1;
+    fork
+      respond_flits(3);
+    join_none
+    cycles(120);
+    expect_classes("aged entry", 5'b01000);
+    if (!err_trigger) fail("aged entry: err_trigger low");
+    read_reg(slice, REG_ERRORS + 8'd3, value);
+    if (value != 1) fail($sformatf("slice %0d counts %0d age errors for one aged entry", slice, value));
+    read_reg(slice, REG_INFLIGHT, value);
+    if (value == 0) fail($sformatf("slice %0d INFLIGHT 0 with an aged entry kept", slice));
+    read_reg(TOP_NODE, REG_OUTSTANDING, value);
+    if (value[15:12] == 0) fail($sformatf("OUTSTANDING %08h with agent 3's aged entry kept", value));
+
+    // Other slots complete at once, and slot 0 is never drawn while kept
+    cycles(1200);
+    if (responded_first != 0)
+      fail($sformatf("agent 3 issued %0d flits on slot 0 while its aged entry was kept", responded_first));
+    if (responded < 3) fail($sformatf("bench: agent 3 issued %0d flits while its aged entry was kept", responded));
+    read_reg(slice, REG_ERRORS + 8'd3, value);
+    if (value != 1) fail($sformatf("slice %0d counts %0d age errors for one aged entry", slice, value));
+    read_reg(TOP_NODE, REG_OUTSTANDING, value);
+    read_reg(slice, REG_INFLIGHT, value);
+
+    // The late completion frees the entry with no unmatched error
+    clear_trigger();
+    model.classes_mark = '0;
+    send(k, GRANT_S, 24, line, 1'b1, kept.tag, 16'd0, 0);
+    send(k, CMP_RD, 24, line, 1'b1, kept.tag, fabric.line_token(line), 0);
+    expect_classes("late completion of an aged entry", 5'b00000);
+    if (err_trigger) fail("late completion of an aged entry raised err_trigger");
+    read_reg(slice, REG_ERRORS + 8'd4, value);
+    if (value != 0) fail($sformatf("slice %0d counts %0d unmatched completions", slice, value));
+
+    // Slot 0 may be drawn again
+    waited = 0;
+    while (responded_first == 0 && waited < 1500) begin
+      cycles(1);
+      waited++;
+    end
+    if (responded_first == 0) fail("agent 3 never drew slot 0 again after the late completion");
+    responding = 1'b0;
+    cycles(2);
+    fabric.capture_agent[3] = 1'b0;
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
+  task automatic run_test(string name);
+    case (name)
+      "workload":            run_workload();
+      "uniform":             run_uniform();
+      "trigger":             run_trigger();
+      "same_line":           run_same_line();
+      "crossing":            run_crossing();
+      "imbalance":           run_imbalance();
+      "errors":              run_errors();
+      "ring_control":        run_ring_control();
+      "core_reset":          run_core_reset();
+      "ring_reset":          run_ring_reset();
+      "agents":              run_agents();
+      "model_cases":         run_model_cases();
+      "overtaken_writeback": run_overtaken_writeback();
+      "reset_ports":         run_reset_ports();
+      "drain_restart":       run_drain_restart();
+      "late_completion":     run_late_completion();
+      default: begin
+        fail($sformatf("unknown test %s", name));
+        $finish;
+      end
+    endcase
+  endtask
+
+  // A run may name several tests, separated by commas, which follow one
+  // another from power-up in one simulation
   initial begin
-    int limit_us;
+    int limit_us, failed_before;
+    string names [$];
+    string word;
     $timeformat(-9, 3, " ns", 12);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     limit_us = 400;
@@ -1391,25 +2017,28 @@ module stress_engine_tb;
         $finish;
       end
     join_none
-    case (test_name)
-      "workload":     run_workload();
-      "uniform":      run_uniform();
-      "trigger":      run_trigger();
-      "same_line":    run_same_line();
-      "crossing":     run_crossing();
-      "imbalance":    run_imbalance();
-      "errors":       run_errors();
-      "ring_control": run_ring_control();
-      "core_reset":   run_core_reset();
-      "ring_reset":   run_ring_reset();
-      "agents":       run_agents();
-      "model_cases":  run_model_cases();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        $finish;
+
+    word = "";
+    for (int i = 0; i < test_name.len(); i++)
+      if (test_name[i] == ",") begin
+        names.push_back(word);
+        word = "";
+      end else begin
+        word = {word, test_name.substr(i, i)};
       end
-    endcase
-    finish_run();
+    if (word.len() > 0) names.push_back(word);
+
+    foreach (names[i]) begin
+      failed_before = failures;
+      run_test(names[i]);
+      check_registers();
+      model.final_checks();
+      $display("TEST %s: %0d checks failed", names[i], failures - failed_before);
+    end
+    $display("FIGURE cycles %0d", model.cycle);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d checks failed", failures);
+    $finish;
   end
 
 endmodule

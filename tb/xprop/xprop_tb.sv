@@ -11,6 +11,7 @@ module xprop_tb;
   localparam int          RESET_RING_EDGES = 4;
   localparam int          TRAFFIC_CYCLES   = 300;
   localparam int          RESPONSE_WAIT    = 100;
+  localparam int          DRAIN_POLLS      = 40;
   localparam int          FIFO_DEPTH       = 64;
   localparam real         SETTLE_NS        = 0.010;
 
@@ -137,6 +138,7 @@ module xprop_tb;
   int core_checks      = 0;
   int ring_checks      = 0;
   int ring_reset_edges = 0;
+  int core_reset_edges = 0;
 
   task automatic expect_known(input string name, input logic [95:0] value, input string when);
     if ($isunknown(value)) begin
@@ -152,18 +154,28 @@ module xprop_tb;
     end
   endtask
 
+  always @(posedge core_clk) begin
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+  end
+
   // Values are taken just after each edge, once the zero-delay design has
-  // settled, so a failure names the edge that launched it.
+  // settled, so a failure names the edge that launched it. The port gates
+  // close at edge 3 of the reset and the top's logic takes it at edge 4, and
+  // until then the outputs may still be unknown after power-up.
   always @(core_clk) begin
     #SETTLE_NS;
     if (!core_rst_n) begin
-      for (int k = 0; k < 8; k++) begin
-        expect_low($sformatf("req%0d_valid", k), req_valid[k], "in core reset");
+      if (core_reset_edges >= 3) begin
+        for (int k = 0; k < 8; k++) begin
+          expect_low($sformatf("req%0d_valid", k), req_valid[k], "in core reset");
+        end
+        for (int k = 0; k < 4; k++) begin
+          expect_low($sformatf("trace%0d_ready", k), trace_ready[k], "in core reset");
+        end
       end
-      for (int k = 0; k < 4; k++) begin
-        expect_low($sformatf("trace%0d_ready", k), trace_ready[k], "in core reset");
+      if (core_reset_edges >= 4) begin
+        expect_low("err_trigger", err_trigger, "in core reset");
       end
-      expect_low("err_trigger", err_trigger, "in core reset");
     end else begin
       for (int k = 0; k < 8; k++) begin
         expect_known($sformatf("req%0d_valid", k), 96'(req_valid[k]), "after reset");
@@ -380,6 +392,19 @@ module xprop_tb;
 
     // The ring takes its first byte at the fourth edge after the release
     repeat (4) @(posedge ring_clk);
+
+    // The engine drains for DRAIN_LIMIT cycles (4095) after the reset and
+    // refuses configuration until it is idle
+    ring_access(NODE_TOP, RING_READ, RUN_CONTROL, 32'd0, value);
+    for (int poll = 0; poll < DRAIN_POLLS && value[1:0] != 2'd0; poll++) begin
+      repeat (20) @(posedge ring_clk);
+      ring_access(NODE_TOP, RING_READ, RUN_CONTROL, 32'd0, value);
+    end
+    if (value[1:0] != 2'd0) begin
+      $display("XPROP FAIL: run state %0d after the drain time at %0.3f ns", value[1:0], $realtime);
+      $fatal(1, "engine never idle");
+    end
+    $display("idle at %0.3f ns", $realtime);
 
     // Configuration while idle
     ring_write(NODE_TOP, SET_SLOT0, {1'b1, 19'd0, SET_INDEX});
