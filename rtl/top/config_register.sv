@@ -14,15 +14,19 @@ module config_register #(
 );
 
   logic load;
+  logic load_reset;
   logic register_clk;
 
   // The gate's enable comes from a flop beside it and the register loads one
   // cycle after the write. The gated registers can lie far from the gate, so
   // its clock arrives early, and a decoded enable from the register block did
   // not meet setup. The ring node holds the write data for several cycles.
-  // The gate opens in reset as well, so the reset value is loaded.
+  // The gate opens in reset as well, and the reset value is chosen by a
+  // registered copy of the reset, so the load one cycle after reset ends
+  // still takes the reset value.
   always_ff @(posedge clk) begin
-    load <= write_enable || !reset_n;
+    load       <= write_enable || !reset_n;
+    load_reset <= !reset_n;
   end
 
   clock_gate u_gate (
@@ -33,7 +37,7 @@ module config_register #(
   );
 
   always_ff @(posedge register_clk) begin
-    if (!reset_n) begin
+    if (load_reset) begin
       value <= RESET_VALUE;
     end else begin
       value <= write_data;
