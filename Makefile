@@ -51,7 +51,7 @@ ci: lock
 	$(MAKE) -j3 --no-print-directory ci-function-shadow_slice ci-function-stress_engine ci-slice-flow
 
 ci-function-shadow_slice ci-function-stress_engine: ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/$*.ci
 
 ci-slice-flow:

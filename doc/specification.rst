@@ -411,11 +411,14 @@ within its 5% of changed instances.
 7.3 RTL freeze
 --------------
 
-The RTL is frozen at commit dc58644, the last commit that changed
-``rtl/`` or ``models/``. The routed slice signed off on it (run S06), and
-the top's runs since have called for no RTL change. From here on an RTL
-change needs a reason from a report, a review or a failing test, and is
-recorded with it. The two outlines are fixed with the RTL as targets,
+The RTL was first frozen at commit dc58644, on which the routed slice
+signed off (run S06). It has changed since, last at commit bdcbbdd, for two
+reasons: the three cases of the second design review that held
+(design_review.rst, findings 11 to 13), and the setup misses of the top's
+configuration clock gates in run T05, whose enables are now registered
+beside each gate. The RTL is frozen again at bdcbbdd, and every later
+change needs a reason from a report, a review or a failing test and is
+recorded with it. The two outlines stay as fixed at the first freeze,
 derived as above and listed below.
 
 =========================  ==================  ===============

@@ -95,13 +95,15 @@ TOP_LEFS     = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_
 TOP_GDS      = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                $(TOP_SLICE_GDS)
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route-global top-route top-final top-gds
 top-cts: top-place
 	@mkdir -p $(TOP_REPORTS)
 	$(call top_stage,11_cts,cts.tcl,10_place,flow/stress_engine/eco_budgets.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC))
 
-top-route: top-cts
+top-route-global: top-cts
 	$(call top_stage,12_route_global,route_global.tcl,11_cts,flow/stress_engine/eco_budgets.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC) REPORT_DIR=$(TOP_REPORTS))
+
+top-route: top-route-global
 	$(call top_stage,13_route,route_detail.tcl,12_route_global,,REPORT_DIR=$(TOP_REPORTS) THREADS=$(TOP_ROUTE_THREADS))
 	$(call top_stage,14_route_eco,route_eco.tcl,13_route,flow/stress_engine/eco_budgets.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC) REPORT_DIR=$(TOP_REPORTS) THREADS=$(TOP_ROUTE_THREADS))
 
