@@ -24,6 +24,8 @@ S03   slice   placement   tree       +4.2      0          +2.9       0 (trial)  
 S04   slice   placement   3342795    +36.8     0          -1.4       \-          \-     2,424.8      slice_s04_sizing.rst
 S05   slice   placement   a203c58    +32.5     0          -1.8       \-          \-     2,423.4      slice_s04_sizing.rst
 S06   slice   sign-off    0c710cd    +25.2     0          +4.6       0           0      2,612.8      slice_s06_routed.rst
+S07   slice   clock tree  2559d8a    \-        \-         \-         \-          \-     \-           slice_s08_review_rtl.rst
+S08   slice   sign-off    dca8333    +27.4     0          +2.5       0           0      2,703.7      slice_s08_review_rtl.rst
 T01   top     placement   tree       -159.1    -9,012.9   -1.9       \-          \-     \-           top_t01_scan_enable.rst
 T02   top     placement   tree       +26.0     0          +15.3      \-          \-     4,209.3      top_t01_scan_enable.rst
 T03   top     placement   5f85d3d    +22.1     0          +14.9      \-          \-     \-           top_t01_scan_enable.rst
