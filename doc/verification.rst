@@ -33,7 +33,10 @@ File                        Contents
 
 In every run the reference model predicts `err_trigger` in every cycle and
 checks every ring response, every request flit, every output for X after
-reset, and every slice's registers at the end. It also checks that every
+reset, and every slice's counters and captures at the end of the run.
+Because the entry to idle empties every table, INFLIGHT is read at the end
+only where a table still held entries when the engine went idle, and in
+one slice chosen at random. It also checks that every
 enabled agent issues, and that an agent whose draws reach a full slice
 stops on one of them. The testbench fails any change of `reqK_valid`,
 `reqK_data`, `traceK_ready` or `err_trigger` away from a `core_clk` edge.
@@ -45,11 +48,12 @@ instance.
 ======
 
 The runs are listed below. Sign-off allows twelve runs, so a run may name
-several tests, which then follow one another from power-up in one
-simulation (``+test=crossing,overtaken_writeback``). Every test begins with
-the drain of DRAIN_LIMIT cycles that follows power-up. All runs together
-take about 47 s, of which the sixteen drains take about 5 s, so the runs
-exceed the 40 s that sign-off aims at.
+several tests, which then follow one another in one simulation
+(``+test=crossing,overtaken_writeback``). The first test begins with the
+drain of DRAIN_LIMIT cycles that follows power-up. A later test goes on
+from the idle engine that the one before leaves, with every agent disabled
+and the trigger cleared, and the slices' registers are checked once, at
+the end of the run, with the counts and captures of both tests.
 
 ======================================  ============================================================
 Run                                     Checks
@@ -70,9 +74,11 @@ Run                                     Checks
                                         draws for a slice kept full. Then the overtaken writeback
                                         in three orders: after the taker's own writeback, before
                                         the taker's RFO, and between the two, each followed by a
-                                        read that must pass, and reads of the freed overtaken token
-                                        and of a token never written that must fail. A new
-                                        writeback in the freed entry commits again
+                                        read that must pass. A read of the overtaken token after
+                                        the taker's writes must fail while its taken entry is still
+                                        in flight, and so must reads of the freed overtaken token
+                                        and of a token never written. A new writeback in the freed
+                                        entry commits again
 ``imbalance``                           One busy slice at one event a cycle, and two slices
 ``errors``                              Each error class, one record in four classes, a wrong write
                                         token, age expiry of FL and RFO. Ageing of full partitions
@@ -100,7 +106,8 @@ Run                                     Checks
                                         before the next and at both changes of ``core_rst_n``.
                                         Valid and ready fall at edge 3, flits and records are taken
                                         up to edge 3 and not after, and a record waiting through the
-                                        reset is taken at the first edge with ready high
+                                        reset is taken at the first edge with ready high. After
+                                        pulse p every register of slice p reads its reset value
 ``ring_reset``                          Ring reset alone in mid-traffic, cut frames, an error
                                         raised during the reset, the first frame at the fourth edge
 ``agents,late_completion``              Agent traffic end to end with random stalls and
@@ -120,17 +127,52 @@ Run                                     Checks
                                         to another row, of another agent and of a freed entry
 ======================================  ============================================================
 
+On the RTL of commit 85e82b6 six runs failed at register reads, because
+each configuration register loaded the ring's write data instead of its
+reset value at the first edge after a core reset. The RTL of commit
+bdcbbdd loads the reset value in that cycle, and every run passes on it.
+
+Most of the simulated time goes to ring accesses and to the drains of 4,095
+cycles that follow every core reset, whose length the datasheet fixes. An
+access takes 26 `ring_clk` cycles (234 `core_clk` cycles), and a request
+that directly follows a response is sent at the first edge the ring
+allows. The cycles and times of the runs are listed below for the bench of
+commit 85e82b6 and for the current bench. Each time is the shortest of four
+simulations, run one at a time and alternating between the two benches.
+
+======================================  ========  ========  ========  ========
+Run                                     Cycles,   Cycles,   Seconds,  Seconds,
+                                        85e82b6   current   85e82b6   current
+======================================  ========  ========  ========  ========
+``workload``                            30,912    27,422    1.89      1.72
+``uniform``                             22,413    19,239    1.29      1.11
+``trigger``                             44,410    41,658    2.87      2.71
+``same_line``                           34,859    32,404    2.09      2.07
+``crossing,overtaken_writeback``        58,043    39,086    3.95      2.17
+``imbalance``                           24,365    21,190    1.39      1.37
+``errors``                              64,608    59,743    3.79      3.24
+``ring_control,drain_restart``          84,805    53,834    5.75      3.50
+``core_reset,reset_ports``              95,030    74,176    5.70      4.40
+``ring_reset``                          27,359    24,167    1.76      1.37
+``agents,late_completion``              69,545    45,462    4.09      2.52
+``model_cases``                         63,088    60,219    4.07      4.29
+Total                                   619,437   498,600   38.64     30.46
+======================================  ========  ========  ========  ========
+
+Sign-off adds the wall-clock times of the runs, which move with the load of
+the machine by more than a tenth. Scaled from the 46.8 s that sign-off gave
+for the bench of commit 85e82b6, the current bench takes about 37 s.
+
 3 Figures
 =========
 
-The bench's figures from the RTL and bench of commit dc58644 are listed
-below.
+The bench's figures from the current bench are listed below.
 
 =================================  ========  ==============
 Figure                             Value     Requirement
 =================================  ========  ==============
 ``events_per_kcycle``              4,000     at least 3,960
-``events_per_kcycle_uniform``      3,689     reported
+``events_per_kcycle_uniform``      3,706     reported
 ``trigger_latency_cycles``         8         at most 10
 =================================  ========  ==============
 
@@ -169,9 +211,6 @@ choice.
 * `traceK_ready` is high again by edge 8 after the release. The datasheet
   gives only the earliest edge (5), and the bench keeps the bound of the
   previous revision.
-* Records that arrive in the drain after a core reset are untracked,
-  because REGION and SET_SLOT are back at their reset values. They count in
-  RECORDS_UNTRACKED and never reach a slice's DROPPED.
 * While a slice that an agent's masks reach holds P of its transactions,
   the agent stops on a draw for that slice within 12 x 2^n flits, where n
   is the number of slice bits that the masks reach. An enabled agent issues
@@ -259,15 +298,37 @@ records for about 2.3 us. It fails on the first unknown control output
 (``reqK_valid``, ``traceK_ready``, ``err_trigger``, ``ring_out_valid``), or an
 unknown data output while its valid is high. In the core reset the ports
 must be low after edge 3 and ``err_trigger`` after edge 4, because the
-outputs may stay unknown until then after power-up. It passes in 35 s, of
-which the drain takes about two thirds. ``tests/xprop_bad.sh`` removes the
-reset of one register behind each of four outputs in copies of the RTL, and
-each copy fails on that output.
+outputs may stay unknown until then after power-up. On the RTL of commit
+85e82b6 it failed with ``trace0_ready`` unknown at 5,216 ns, for the
+configuration register fault described in section 2. On the RTL of commit
+bdcbbdd it passes (12,816 ``core_clk`` and 1,424 ``ring_clk`` edge checks),
+in about 32 s, of which the drain takes about two thirds.
+
+``tests/xprop_bad.sh`` removes the reset of one register behind each of
+four outputs in copies of the RTL, and each copy must fail on that output.
+For ``traceK_ready`` this is the port-open flop, because that flop keeps
+the stream logic's own ready off the pin. With the configuration register
+corrected (commit bdcbbdd), every copy is caught, as listed below.
+
+===============  =================  ===================================
+Copy             Register           First failure
+===============  =================  ===================================
+err_trigger      Error collector    ``err_trigger`` unknown in core
+                                    reset at 3.898 ns
+request_valid    Request agent 0    ``req0_valid`` unknown at 48.338 ns
+ring_valid       Ring node          ``ring_out_valid`` unknown in ring
+                                    reset at 17.310 ns
+trace_ready      Port-open flops    ``trace0_ready`` unknown in core
+                                    reset at 2.787 ns
+===============  =================  ===================================
 
 8 Protocol models
 =================
 
 Two Murphi models (protocol_models.rst) were checked before the RTL: the
-message model (three tiles, two lines, one agent with a write and a read in
-flight) and the pipeline model (S1 to S4, both bypass sources, the table and
-the row-known bits). ``make model`` runs them with rumur outside CI.
+message model (three tiles, two lines, one agent whose two slots can hold
+two colliding writes, among them a writeback that a snoop overtakes) and
+the pipeline model (S1 to S4, both bypass sources, the table and the
+row-known bits). ``make model`` runs them with rumur outside CI. Both pass
+on the specification of commit 2559d8a (676,852 and 4,754,270 states), and
+the message model's fault that commits every CMP_WR fails on a legal read.

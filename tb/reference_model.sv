@@ -129,6 +129,7 @@ module reference_model (
   int           burst_slot    [8][$];
   int           burst_loaded  [8][$];
   logic [7:0]   race_slices   = '0;
+  logic [7:0]   idle_emptied  = '0;
   int           race_errors   [8];
   int           races         = 0;
 
@@ -248,6 +249,7 @@ module reference_model (
       top_history[h]   = '0;
     end
     classes_mark       = '0;
+    idle_emptied       = '0;
     last_accept        = -FAR;
     last_agent_change  = cycle;
     trigger_expect     = EXPECT_LOW;
@@ -568,8 +570,10 @@ module reference_model (
     event_t failed;
     transaction_t own;
 
+    // The set slots are invalid in the drain after a core reset, so every
+    // record then is untracked and reaches no slice
     top_counts[0]++;
-    if (!line_key(layout, record.line, key)) begin
+    if (reset_drain || !line_key(layout, record.line, key)) begin
       top_counts[1]++;
       return;
     end
@@ -578,7 +582,7 @@ module reference_model (
     last_slice_record[slice] = accepted;
     if (accepted >= arm_lo && accepted <= arm_hi)
       fail($sformatf("bench: record on stream %0d while the engine arms", k));
-    if (run_state == IDLE || reset_drain) begin
+    if (run_state == IDLE) begin
       counts[slice][COUNT_DROPPED]++;
       return;
     end
@@ -612,13 +616,16 @@ module reference_model (
       if (matched && own.aged && !own.racing && accepted + 3 <= own.expiry_hi + 2)
         fail($sformatf("bench: completion of agent %0d slot %0d races its age expiry", agent, slot));
     end
+
+    // A write taken by a snoop was committed there and may have been
+    // replaced since, so its token no longer covers a read
     inflight_token = 1'b0;
     if (record.kind == CMP_RD)
       for (int a = 0; a < 8; a++)
         for (int s = 0; s < 8; s++)
-          if (transactions[a][s].valid && transactions[a][s].slice == slice && transactions[a][s].row == row &&
-              (transactions[a][s].opcode == OP_RFO || transactions[a][s].opcode == OP_WB) &&
-              transactions[a][s].token == record.token)
+          if (transactions[a][s].valid && !transactions[a][s].taken && transactions[a][s].slice == slice &&
+              transactions[a][s].row == row && transactions[a][s].token == record.token &&
+              (transactions[a][s].opcode == OP_RFO || transactions[a][s].opcode == OP_WB))
             inflight_token = 1'b1;
 
     // State change
@@ -886,11 +893,15 @@ module reference_model (
   endfunction
 
   function automatic void enter_idle();
-    run_state   = IDLE;
-    reset_drain = 1'b0;
+    run_state    = IDLE;
+    reset_drain  = 1'b0;
+    idle_emptied = '0;
     for (int a = 0; a < 8; a++)
       for (int s = 0; s < 8; s++) begin
-        if (transactions[a][s].valid) slot_freed_at[a][s] = cycle;
+        if (transactions[a][s].valid) begin
+          slot_freed_at[a][s] = cycle;
+          idle_emptied[transactions[a][s].slice] = 1'b1;
+        end
         transactions[a][s].valid = 1'b0;
       end
     for (int s = 0; s < 8; s++) last_table_change[s] = cycle;
@@ -1106,6 +1117,7 @@ module reference_model (
     if (is_config) begin
       if (write) begin
         if (reset_exit && status == STATUS_DONE) begin
+          if (run_state == DRAINING) enter_idle();
           config_write(address, data);
         end else if (reset_exit || run_state != IDLE || arming) begin
           expect_status(what, status, STATUS_REFUSED);
@@ -1176,13 +1188,7 @@ module reference_model (
     if (address == REG_ERROR_STATUS || address == REG_ERROR_EVENT_LOW || address == REG_ERROR_EVENT_HIGH) begin
       if (last_slice_error[slice] < sent && !expiry_near(slice, received + 16)) check_capture(what, slice, address, value);
     end else if (address == REG_INFLIGHT) begin
-      if (last_table_change[slice] < sent - 24) begin
-        int n = 0;
-        for (int a = 0; a < 8; a++)
-          for (int s = 0; s < 8; s++)
-            if (transactions[a][s].valid && transactions[a][s].slice == slice) n++;
-        expect_value(what, value, n);
-      end
+      if (last_table_change[slice] < sent - 24) expect_value(what, value, entries_in(slice));
     end else begin
       int i = address - REG_EVENTS;
       int extra = i == COUNT_COMPLETIONS ? uncertain_completions[slice] :
@@ -1258,6 +1264,14 @@ module reference_model (
   function automatic int outstanding_in(int a);
     int n = 0;
     for (int s = 0; s < 8; s++) if (transactions[a][s].valid) n++;
+    return n;
+  endfunction
+
+  function automatic int entries_in(int slice);
+    int n = 0;
+    for (int a = 0; a < 8; a++)
+      for (int s = 0; s < 8; s++)
+        if (transactions[a][s].valid && transactions[a][s].slice == slice) n++;
     return n;
   endfunction
 

@@ -31,6 +31,7 @@ module ring_driver (
   bit          awaiting       = 0;
   bit          response_seen  = 0;
   logic [47:0] response       = '0;
+  realtime     free_at        = -1.0;
   event        response_started;
 
   initial begin
@@ -90,12 +91,15 @@ module ring_driver (
   // --------------------------------------------------------------------------
   // Frame sender
   // --------------------------------------------------------------------------
+  // A request that directly follows a response starts at the falling edge at
+  // which the response was seen, so its first byte is taken one cycle after
+  // the response's last byte left ring_out, the earliest the ring allows.
   task automatic send(input logic [47:0] frame, input bit forwarded, output bit cut);
     int resets;
     resets = reset_count;
     cut    = 1'b0;
     for (int i = 0; i < 6; i++) begin
-      @(negedge ring_clk);
+      if (i > 0 || $realtime != free_at) @(negedge ring_clk);
       if (!ring_rst_n || reset_count != resets) begin
         cut = 1'b1;
         break;
@@ -151,6 +155,7 @@ module ring_driver (
     status    = response[5:4];
     read_data = response[47:16];
     done      = 1'b1;
+    free_at   = $realtime;
   endtask
 
   // Frames that no node takes off the ring

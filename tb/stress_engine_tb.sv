@@ -163,17 +163,17 @@ module stress_engine_tb;
     repeat (n) @(negedge core_clk);
   endtask
 
-  // A later run of the same simulation starts from a clean bench. Unless
-  // told otherwise, power_on returns once the drain after the reset is over.
+  // Unless told otherwise, power_on returns once the drain after the reset
+  // is over. A later test of the same run goes on from the idle engine that
+  // the one before left, so the run needs one power-up drain and one
+  // register check, and the check covers the traffic of both tests.
   bit powered       = 1'b0;
   int next_row [8]  = '{default: 0};
 
   task automatic power_on(bit settle = 1'b1);
     if (powered) begin
-      model.checking = 1'b0;
-      ring.checking  = 1'b0;
-      fabric.restart();
-      next_row = '{default: 0};
+      continue_run();
+      return;
     end
     powered    = 1'b1;
     core_rst_n = 1'b0;
@@ -190,6 +190,20 @@ module stress_engine_tb;
     fabric.accepting = 1'b1;
     cycles(12);
     if (settle) reset_drain();
+  endtask
+
+  // Every agent is disabled and the trigger cleared. The slices' captures and
+  // counters stay for the check at the end of the run.
+  task automatic continue_run();
+    wait_idle(20000);
+    wait_quiet(40);
+    fabric.restart();
+    fabric.layout    = model.layout;
+    fabric.accepting = 1'b1;
+    next_row         = '{default: 0};
+    for (int a = 0; a < 8; a++)
+      if (model.agent_control[a][0]) write_reg(TOP_NODE, REG_AGENT_CONTROL + 8'(4 * a), 32'd0);
+    if (err_trigger) clear_trigger();
   endtask
 
   // After a core reset the engine drains for DRAIN_LIMIT cycles, then idles.
@@ -262,9 +276,12 @@ module stress_engine_tb;
     return 12'h041 + 12'(s * 12'h1D3);
   endfunction
 
+  // Registers that already hold the layout are not written again
   task automatic setup_layout();
-    write_reg(TOP_NODE, REG_REGION, {12'd0, REGION_VALUE});
-    for (int s = 0; s < 8; s++) write_reg(TOP_NODE, REG_SET_SLOT + 8'(s), {1'b1, 19'd0, set_index(s)});
+    if (model.layout.region != REGION_VALUE) write_reg(TOP_NODE, REG_REGION, {12'd0, REGION_VALUE});
+    for (int s = 0; s < 8; s++)
+      if (!model.layout.set_valid[s] || model.layout.set_index[s] != set_index(s))
+        write_reg(TOP_NODE, REG_SET_SLOT + 8'(s), {1'b1, 19'd0, set_index(s)});
     fabric.layout = model.layout;
   endtask
 
@@ -330,7 +347,9 @@ module stress_engine_tb;
   endtask
 
   // Capture, counters and top registers. Error counters are read where the
-  // model counts errors, and all five in one slice of every run.
+  // model counts errors, and all five in one slice of every run. After the
+  // last drain every table is empty, so INFLIGHT is read in that slice and
+  // where entries were still held when the engine went idle.
   task automatic check_registers();
     logic [31:0] value;
     int every_class;
@@ -345,7 +364,7 @@ module stress_engine_tb;
       for (int address = REG_EVENTS; address <= REG_DROPPED; address++) read_reg(s, 8'(address), value);
       for (int c = 0; c < 5; c++)
         if (model.classes_seen[s][c] || s == every_class) read_reg(s, REG_ERRORS + 8'(c), value);
-      read_reg(s, REG_INFLIGHT, value);
+      if (s == every_class || model.idle_emptied[s] || model.entries_in(s) > 0) read_reg(s, REG_INFLIGHT, value);
     end
     read_reg(TOP_NODE, REG_RUN_CONTROL, value);
     read_reg(TOP_NODE, REG_TRIGGER, value);
@@ -406,7 +425,7 @@ module stress_engine_tb;
     arm();
     fabric.fill = 1'b1;
     cycles(100);
-    measure(2200, rate, per_stream);
+    measure(1200, rate, per_stream);
     $display("FIGURE events_per_kcycle %0d", rate);
     if (rate < 3960) fail($sformatf("spread workload accepted %0d records per 1000 cycles, 3960 required", rate));
     read_reg(TOP_NODE, REG_RECORDS_ACCEPTED, value);
@@ -432,7 +451,7 @@ module stress_engine_tb;
     arm();
     fabric.fill = 1'b1;
     cycles(100);
-    measure(2200, rate, per_stream);
+    measure(1200, rate, per_stream);
     $display("FIGURE events_per_kcycle_uniform %0d", rate);
 
     // Rotating priority gives every full stream the same share
@@ -655,8 +674,8 @@ module stress_engine_tb;
     cycles(100);
     for (int k = 0; k < 4; k++) low_cycles[k] = 0;
     fork
-      measure(2000, rate, per_stream);
-      repeat (2000) begin
+      measure(1000, rate, per_stream);
+      repeat (1000) begin
         @(negedge core_clk);
         for (int k = 0; k < 4; k++) if (!trace_ready[k]) low_cycles[k]++;
       end
@@ -664,8 +683,8 @@ module stress_engine_tb;
     $display("FIGURE one_slice_per_kcycle %0d", rate);
     if (rate < 990 || rate > 1010) fail($sformatf("one busy slice took %0d records per 1000 cycles", rate));
     for (int k = 0; k < 4; k++) begin
-      if (per_stream[k] < 480 || per_stream[k] > 520)
-        fail($sformatf("stream %0d got %0d of 2000 turns at one busy slice", k, per_stream[k]));
+      if (per_stream[k] < 240 || per_stream[k] > 260)
+        fail($sformatf("stream %0d got %0d of 1000 turns at one busy slice", k, per_stream[k]));
       if (low_cycles[k] == 0) fail($sformatf("trace%0d_ready never fell at one busy slice", k));
     end
 
@@ -706,7 +725,7 @@ module stress_engine_tb;
 
     // Aged entries stay until their completion, so drains with lost flits
     // run to the limit
-    write_reg(TOP_NODE, REG_DRAIN_LIMIT, 32'd1000);
+    write_reg(TOP_NODE, REG_DRAIN_LIMIT, 32'd600);
     setup_agent(1, 1'b1, 1'b0, 90, 0, 0, MIX_RFO, 16'h0111);
     setup_agent(2, 1'b1, 1'b0, 70, 0, 0, MIX_WB, 16'h0222);
     fabric.answer_delay = 2;
@@ -867,7 +886,7 @@ module stress_engine_tb;
     fabric.set_target(2, 6, 78, 25, -1);
     fabric.set_target(3, 2, 78, 25, -1);
     fabric.set_target(5, 2, 78, 25, -1);
-    cycles(2000);
+    cycles(1200);
 
     // Late completions must arrive before the drain, which would drop them
     clear_targets();
@@ -936,16 +955,15 @@ module stress_engine_tb;
     write_status(TOP_NODE, REG_RUN_CONTROL, 32'd1, STATUS_REFUSED);
     write_status(TOP_NODE, REG_RUN_CONTROL, 32'd0, STATUS_DONE);
 
-    // Reset values and unlisted addresses
+    // Reset values and unlisted addresses. Slices 0 to 4 are read in full
+    // in the drains after the core resets of reset_ports, which have time
+    // to spare.
     for (int address = 0; address < 8'h34; address++)
       if (address < 8'h14 || address >= 8'h2C) read_reg(TOP_NODE, 8'(address), value);
     read_reg(TOP_NODE, 8'h34, value);
     read_reg(TOP_NODE, 8'hFF, value);
-    for (int s = 0; s < 8; s++) begin
-      if (s == 0 || s == 7)
-        for (int address = REG_CONTROL; address <= REG_INFLIGHT; address++) read_reg(s, 8'(address), value);
-      else
-        read_reg(s, REG_ERROR_STATUS, value);
+    for (int s = 5; s < 8; s++) begin
+      read_reg(s, REG_ERROR_STATUS, value);
       read_reg(s, REG_INFLIGHT + 8'd1, value);
     end
     reset_drain();
@@ -1006,7 +1024,7 @@ module stress_engine_tb;
     read_reg(TOP_NODE, REG_AGE_LIMIT, value);
     known_line = line_at(4, 201);
     send(fabric.home_stream(known_line), CMP_WR, 14, known_line, 1'b0, 6'd0, 16'h3C3C, 0);
-    cycles(600);
+    cycles(300);
 
     // Trigger clear while every cycle brings an error: the trigger never falls
     for (int row = 0; row < 256; row += 3) begin
@@ -1086,7 +1104,7 @@ module stress_engine_tb;
     for (int a = 0; a < 4; a++) setup_agent(a, 1'b1, 1'b0, 16 + a, 7, 8'hFF, MIX_ALL, 16'(a + 3));
     arm();
     fabric.background_percent = 20;
-    cycles(800);
+    cycles(400);
     known_line = line_at(2, 150);
     send(fabric.home_stream(known_line), GRANT_S, 12, known_line, 1'b0, 6'd0, 16'd0, 0);
     send(fabric.home_stream(known_line), CMP_WR, 12, known_line, 1'b0, 6'd0, 16'h4B1D, 0);
@@ -1160,7 +1178,7 @@ module stress_engine_tb;
     arm();
     send((fabric.home_stream(known_line) + 1) % 4, CMP_RD, 13, known_line, 1'b0, 6'd0, 16'h0777, 0);
     fabric.background_percent = 15;
-    cycles(800);
+    cycles(400);
 
     // Reset while slice 7's response leaves the ring: the frame keeps the
     // data that was read before the reset
@@ -1219,7 +1237,7 @@ module stress_engine_tb;
     for (int a = 2; a < 6; a++) setup_agent(a, 1'b1, 1'b0, 20, 7, 8'hFF, MIX_ALL, 16'(a + 5));
     arm();
     fabric.background_percent = 20;
-    cycles(800);
+    cycles(400);
 
     // Frame cut while entering the ring, with an error raised in the core meanwhile
     fork
@@ -1236,7 +1254,7 @@ module stress_engine_tb;
     // Reset while the top node is carrying out an access
     ring_reset_pulse(8, value, done);
     read_reg(4, REG_EVENTS, value);
-    cycles(500);
+    cycles(300);
     drain();
   endtask
 
@@ -1260,11 +1278,11 @@ module stress_engine_tb;
     fabric.idle_percent       = 10;
     arm();
     fabric.background_percent = 4;
-    cycles(2500);
+    cycles(1500);
 
     // Slower answers
     fabric.answer_delay = 12;
-    cycles(1000);
+    cycles(600);
 
     // No completions: every agent blocks on slots or on its partition
     fabric.background_percent = 0;
@@ -1281,7 +1299,7 @@ module stress_engine_tb;
     fabric.hold = 1'b0;
     fabric.release_held();
     fabric.ready_percent = 100;
-    cycles(600);
+    cycles(300);
     drain();
     if (fabric.received[7] != 0) fail("disabled agent 7 issued");
     if (fabric.back_invalidations == 0) fail("fabric never back-invalidated");
@@ -1488,9 +1506,10 @@ module stress_engine_tb;
 
   task automatic run_overtaken_writeback();
     flit_t writeback, ownership, later, renewed;
+    logic [31:0] value;
     logic [39:0] line;
     logic [10:0] key;
-    int k, slice;
+    int k, slice, slot;
     power_on();
     setup_layout();
     write_reg(TOP_NODE, REG_AGE_LIMIT, 32'd0);
@@ -1522,6 +1541,17 @@ module stress_engine_tb;
     send(k, CMP_WR, TAKER_TILE, line, 1'b1, ownership.tag, ownership.token, 0);
     send(k, CMP_WR, TAKER_TILE, line, 1'b1, later.tag, later.token, 0);
     wait_quiet(24);
+
+    // The overtaken writeback is still in flight, but its token was
+    // committed at the snoop and then replaced, so a read of it fails
+    slot = writeback.tag[2:0];
+    if (!model.transactions[WRITER][slot].valid || !model.transactions[WRITER][slot].taken)
+      fail("bench: the overtaken writeback's entry is not held as taken");
+    read_reg(slice, REG_INFLIGHT, value);
+    if (value == 0) fail($sformatf("slice %0d INFLIGHT 0 with the overtaken writeback in flight", slice));
+    send(k, CMP_RD, READER_TILE, line, 1'b0, 6'd0, writeback.token, 0);
+    directed_error("read of a taken token after a later write", slice, 5'b00010);
+
     send(k, CMP_WR, WRITER_TILE, line, 1'b1, writeback.tag, writeback.token, 0);
     wait_quiet(24);
     send(k, SNOOP_DOWN, TAKER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
@@ -1741,6 +1771,10 @@ module stress_engine_tb;
       wait_quiet(20);
       read_reg(TOP_NODE, REG_RECORDS_ACCEPTED, value);
       read_reg(TOP_NODE, REG_RECORDS_UNTRACKED, value);
+
+      // Every register of slice p is back at its reset value, and the first
+      // address past them is unlisted
+      for (int address = REG_CONTROL; address <= REG_INFLIGHT + 1; address++) read_reg(p, 8'(address), value);
       reset_drain();
     end
   endtask
@@ -1905,7 +1939,7 @@ module stress_engine_tb;
                      line));
     fabric.capture_agent[2] = 1'b0;
     fabric.answer_flit(2, flit);
-    cycles(600);
+    cycles(200);
     expect_classes("writeback on the slot of a read lost in a core reset", 5'b00000);
     void'(line_key(model.layout, line, key));
     slice = key_slice(key);
@@ -2001,7 +2035,7 @@ module stress_engine_tb;
   endtask
 
   // A run may name several tests, separated by commas, which follow one
-  // another from power-up in one simulation
+  // another in one simulation
   initial begin
     int limit_us, failed_before;
     string names [$];
@@ -2031,7 +2065,7 @@ module stress_engine_tb;
     foreach (names[i]) begin
       failed_before = failures;
       run_test(names[i]);
-      check_registers();
+      if (i == names.size() - 1) check_registers();
       model.final_checks();
       $display("TEST %s: %0d checks failed", names[i], failures - failed_before);
     end

@@ -51,9 +51,10 @@ damage request_valid rtl/top/request_agent.sv \
 damage ring_valid    rtl/common/ring_node.sv \
   "s/ring_out_valid <= 1'b0;/ring_out_valid <= ring_out_valid;/" ring_out_valid
 
-# The pin gate and the stream logic leave reset at the same edge, so this
-# unknown lasts exactly one cycle at the pin.
-damage trace_ready   rtl/top/stream_queue.sv \
-  "s/trace_ready <= 1'b0;/trace_ready <= trace_ready;/" trace0_ready
+# The port-open flops keep the stream logic's own ready off the pin, so the
+# reset is taken from those flops. The pin is then unknown from edge 3 of
+# the first reset, where it must be low.
+damage trace_ready   rtl/top/stress_engine.sv \
+  "s/trace_open\[stream\] <= 1'b0;/trace_open[stream] <= trace_open[stream];/" trace0_ready
 
 exit $status
