@@ -71,6 +71,11 @@ from   = ["u_ring_node.acknowledge", "u_ring_node.alive", "u_ring_node.request"]
 reason = "ring node handshake flags, each through a two-stage synchroniser"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+reason = "the asynchronous core reset enters the two-flop synchroniser u_core_reset, whose output is registered before it resets any logic or closes a port"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.core_status", "u_ring_node.core_read_data"]
 to     = ["u_ring_node.response_status", "u_ring_node.response_data"]

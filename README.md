@@ -14,17 +14,19 @@ over eight copies of one hardened partition (`shadow_slice`).
 ![Routed stress_engine with its eight slices, run T05](runs/stress_engine_routed.png)
 
 The design is not signed off. The slice (`shadow_slice`) is routed to GDS
-and passes its full sign-off run (run S06). The top has its clock trees
-balanced against the slices and is routed to GDS with no router violation
-(runs T04 and T05). Its first sign-off run (run T05) passes routing and
-DRC but misses setup by 195 ps, hold by 43 ps, the skew at its port
-registers and the transition limit at 287 pins, and its power and drop
-analysis does not run yet. Every open item is listed in
-`signoff/pending` with its figure.
+and passes its full sign-off run on the current RTL (run S08). The top's
+last routed sign-off run (run T05) was made on the RTL before the changes
+of the second design review. It passed routing and DRC but missed setup
+by 195 ps, hold by 43 ps, the skew at its port registers and the
+transition limit at 287 pins, and its power and drop analysis did not
+run. The top has been rebuilt on the current RTL with the fixes for those
+misses up to global routing (run T06), and is not yet routed again. Every
+open item is listed in `signoff/pending` with its figure.
 
-The RTL is frozen at commit dc58644, and both outlines are fixed with it
-(specification.rst, section 7.3). A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was first frozen at commit dc58644 and is frozen again at commit
+bdcbbdd, after the three cases of the second design review that held and
+the top's configuration clock gates (specification.rst, section 7.3). Both
+outlines are unchanged.
 
 ## Targets and results
 
@@ -33,28 +35,28 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup +25.2 ps, hold +4.6 ps at FF, routed and extracted | S06 |
+| Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup +27.4 ps, hold +2.5 ps at FF, routed and extracted | S08 |
 | Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup -194.7 ps on clock gate enables, 183 endpoints | T05, pending |
 | Scan shift | 100 MHz | placed WNS +5.09 ns at the top | T02 |
-| Hold | at FF | slice +4.6 ps (sign-off); top -43.0 ps on scan inputs | S06, T05, pending |
+| Hold | at FF | slice +2.5 ps (sign-off); top -43.0 ps on scan inputs (old RTL) | S08, T05, pending |
 | Clock skew across the hierarchy | at most 100 ps | slices' registers balanced to the top's mean within 5 ps at SS (tree stage); flat measurement not yet run | T04, pending |
 | Port budgets, base | req 0.444, trace 0.500, err_trigger 0.556 ns | met in T02's WNS | T02 |
 | Port budgets, ECO values at base pins | req 0.556, trace 0.611 ns | least slack +36.5 ps (`req*_ready`) | T02 |
-| Events checked | at least 3,960 per 1,000 cycles | 4,000 | bench `workload`, dc58644 |
-| Trigger latency | at most 10 cycles | 8 | bench `trigger`, dc58644 |
+| Events checked | at least 3,960 per 1,000 cycles | 4,000 | bench `workload`, bdcbbdd |
+| Trigger latency | at most 10 cycles | 8 | bench `trigger`, bdcbbdd |
 | Total placed cells | about 225,000 | 166,097 (8 x 16,595 + 33,337), 0.74 of the estimate; planned size corrected | S06, T05 |
 | SRAM macros | 32 | 32 (4 per slice) | S04 |
 | Slice size | about 26,000 cells | 15,506 placed instances at 48 entries | S04 |
 | Top's own logic | about 17,000 cells | 30,415 placed cells, 4,616 flops | T02 |
 | Sizing parameter | 16 to 48 in-flight entries | 48 | S04 |
-| Slice starting utilization | 53% | 53.7% (58.8% placed) | S05 |
+| Slice starting utilization | 53% | 53.7% (63.9% routed) | S05, S08 |
 | Strip | about 6:1, slices in one row, channels at most 10 um | 786 x 131 um (6.0:1), 8 um channels | T02 |
 | Routing layers | slice M1 to M6, top M7, power M8 and M9 | flow settings, held by the floorplan check | S05, T02 |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.56% (sign-off); the top's analysis does not run yet | S06, T05, pending |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.64% (sign-off); the top's analysis does not run yet | S08, T05, pending |
 | SLVT share | at most 25% at each level | slice 0%, top 9.6% of cells (8.8% of area) | S06, T05 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 19, top 29 and 19 | CI run of commit 58d8317 |
 | DRC, LVS, antennas | no errors | slice: no DRC marker beyond a stock block, lvs passes as a trace of metal to the cells' pins (the kit has no device deck); top: lvs finds 1,216 n-wells without a tap; the kit has no antenna rules | S06, T05, pending |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (27 checks) | S06 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (27 checks) on the current RTL | S08 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed (routing and DRC among them); fails structure (since listed under `[[allow]]`), grid, lvs, electrical, parasitics, clocks, slack; power and ir do not run | T05, pending |
 | Scan shift through every chain | all chains | all 7 chains of the routed top pass (8,128, 8,128, 8,128, 816, 2,243, 2,242, 103 stages) | T05 |
 
