@@ -85,7 +85,11 @@ Run                                     Checks
                                         in rotating slices, with the first expiry of a slice at a
                                         chosen entry, completions of the wrong kind, completions
                                         that race their expiry without an unmatched error, and 48
-                                        entries that expire together under a flood of reads
+                                        entries that expire together under a flood of reads. A
+                                        write completion for each lost flush of a full partition
+                                        in slice 0 stays unmatched. A lost read in slice 0 must
+                                        expire while unmatched reads of another agent with its
+                                        slot, row and kind reach the slice in every cycle
 ``ring_control,drain_restart``          Reset values, refusals in the drain after power-up, status
                                         0, 1 and 3, forwarding latency, a busy node, refusals while
                                         armed, both drain exits, a second write of 0 while
@@ -261,7 +265,10 @@ The cases listed below are not tested yet.
   latency of uncontended records, throughput and stream shares only, so a
   record that waits one cycle too long under contention goes unseen.
 * The cycle of each expiry. A completion of another agent with the same
-  slot, row and kind that delays an expiry by one cycle goes unseen.
+  slot, row and kind that delays an expiry by one cycle goes unseen. The
+  step of ``errors`` that floods the slice with such completions around an
+  expiry does not catch a copy of the RTL whose expiry match ignores the
+  agent, so the cycle in which they meet is not yet known.
 * A core reset shorter than the ring node's handshake during an access,
   because the datasheet does not say when an access begins.
 * The slices' ``armed`` input in the drain after a core reset. No record can
@@ -270,6 +277,50 @@ The cases listed below are not tested yet.
 * The taken mark of a writeback whose completion directly follows its
   snoop, because the snoop has committed the same token that an unmarked
   completion would commit.
+
+6.1 Surviving mutants
+---------------------
+
+The mutation checks of both levels pass on the RTL of commit bdcbbdd
+(slice 26 of 30 and 17 of 20 in run S08, top 26 of 30 and 18 of 20 in a
+run of the CI checks on the bench of commit 4d2ad61). Survivors that the bench could reach but does not catch yet are
+listed below. Each needs a better test.
+
+* The expiry's own-record match (``expired_hit`` in ``inflight_table.sv``)
+  with its agent, slot or kind term stuck or inverted (slice survivors
+  29, 95, 101, and top survivors 94 and 100). A completion must meet the
+  expiry of its own entry, or of another entry with some fields equal, in
+  the exact cycle of the expiry.
+* A slot bit of one partition's expiry select (top survivors 0 and 27),
+  visible in the capture of an age error in that slice.
+* The taken mark of one entry (top survivor 31), which needs a snoop that
+  takes that entry's writeback.
+
+The mutants listed below survive and cannot be caught by the bench, for
+the reasons given.
+
+=========================================  ==================================================
+Mutant                                     Reason
+=========================================  ==================================================
+Slice ring node's request synchronizer     The slice keeps the request only while the ring
+never reset (``synchronizer.sv``, line     side holds it, and the ring side drops it within
+17)                                        three ``ring_clk`` cycles of the core reset. The
+                                           change shows only for a core reset shorter than
+                                           that during an access, where the datasheet allows
+                                           status 2 with or without the write
+Row-known flags not cleared by core        The slices' ``armed`` input falls one edge before
+reset (``row_state.sv``, line 20)          the slices take the reset and stays low until the
+                                           next arming, which clears every row again. Records
+                                           while it is low are dropped without a check, so no
+                                           output changes
+Reset value of bit 5 of the slice's        The register loads AGE_LIMIT at every edge after
+AGE_LIMIT copy inverted                    the reset, and the table ages nothing until the
+(``shadow_slice.sv``, line 116)            next arming, because ``armed`` stays low in the
+                                           drain that follows a core reset
+Bit 29 of ERRORS class 1 stuck at 0        The bit is first set after 2^29 errors, about
+(``slice_counters.sv``, line 37)           600 ms of ``core_clk`` at one error a cycle, while
+                                           the whole bench simulates about 0.6 ms
+=========================================  ==================================================
 
 7 Scan shift and unknown states
 ===============================

@@ -818,6 +818,8 @@ module stress_engine_tb;
     age_sweep();
     age_races();
     age_burst();
+    misfit_partition();
+    age_flood();
   endtask
 
   // --------------------------------------------------------------------------
@@ -937,6 +939,60 @@ module stress_engine_tb;
     // answers would queue ahead of agent 1's on stream 0
     drain();
     clear_targets();
+  endtask
+
+  // Agent 4 fills its partition of slice 0 with lost flushes, and each gets
+  // a write completion of its tag, which must stay unmatched in every entry
+  task automatic misfit_partition();
+    for (int a = 0; a < 8; a++) write_reg(TOP_NODE, REG_AGENT_CONTROL + 8'(4 * a), 32'd0);
+    write_agent(4, 1'b1, 2, 0, 8'h00, MIX_FL);
+    fabric.set_target(4, 0, 0, 0, 0);
+    fabric.target_misfit[4] = 1'b1;
+    arm();
+    cycles(300);
+    drain();
+    clear_targets();
+  endtask
+
+  // A lost read of agent 2 ages in slice 0 while unmatched reads of agent 7
+  // with the same slot, row and kind reach the slice in every cycle. Only a
+  // record that matches the entry may stop its expiry, so the age error must
+  // be counted while the flood still runs.
+  task automatic age_flood();
+    logic [39:0] line;
+    logic [31:0] counted, value;
+    int k, waited;
+    write_reg(TOP_NODE, REG_AGENT_CONTROL + 8'(4 * 4), 32'd0);
+    write_agent(2, 1'b1, 255, 0, 8'h00, MIX_RD);
+    fabric.drop_next[2] = 1000;
+    read_reg(0, REG_ERRORS + 8'd3, counted);
+    arm();
+
+    waited = 0;
+    while (!model.transactions[2][0].valid && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (!model.transactions[2][0].valid) fail("age flood: agent 2 issued no read");
+
+    // Two streams keep the slice busy in every cycle of the expiry window
+    while (model.cycle < model.transactions[2][0].expiry_lo - 40) cycles(1);
+    line = line_at(0, 0);
+    k    = fabric.home_stream(line);
+    for (int i = 0; i < 220; i++) begin
+      send(k, CMP_RD, 50, line, 1'b1, {3'd7, 3'd0}, 16'd0, 0);
+      send((k + 1) % 4, CMP_RD, 51, line, 1'b1, {3'd7, 3'd0}, 16'd0, 0);
+    end
+    while (model.cycle < model.transactions[2][0].expiry_hi + 8) cycles(1);
+    read_reg(0, REG_ERRORS + 8'd3, value);
+    if (fabric.streams[k].size() == 0 || fabric.streams[(k + 1) % 4].size() == 0)
+      fail("bench: age flood ended before the read");
+    if (value == counted)
+      fail("age flood: unmatched reads of another agent held back the age error of slice 0");
+
+    wait_quiet(40);
+    fabric.drop_next[2] = 0;
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
