@@ -36,7 +36,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup +27.4 ps, hold +2.5 ps at FF, routed and extracted | S08 |
-| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup -194.7 ps on clock gate enables, 183 endpoints | T05, pending |
+| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup -194.7 ps on clock gate enables, 183 endpoints (previous RTL); after the tree on the changed RTL +19.8 ps on placement parasitics, hold -108.2 ps at FF | T05, T06, pending |
 | Scan shift | 100 MHz | placed WNS +5.09 ns at the top | T02 |
 | Hold | at FF | slice +2.5 ps (sign-off); top -43.0 ps on scan inputs (old RTL) | S08, T05, pending |
 | Clock skew across the hierarchy | at most 100 ps | slices' registers balanced to the top's mean within 5 ps at SS (tree stage); flat measurement not yet run | T04, pending |
@@ -44,7 +44,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Port budgets, ECO values at base pins | req 0.556, trace 0.611 ns | least slack +36.5 ps (`req*_ready`) | T02 |
 | Events checked | at least 3,960 per 1,000 cycles | 4,000 | bench `workload`, bdcbbdd |
 | Trigger latency | at most 10 cycles | 8 | bench `trigger`, bdcbbdd |
-| Total placed cells | about 225,000 | 166,097 (8 x 16,595 + 33,337), 0.74 of the estimate; planned size corrected | S06, T05 |
+| Total placed cells | about 225,000 | 166,097 (8 x 16,595 + 33,337), 0.74 of the estimate, on the previous RTL; the slice now has 17,435 (S08), and the top's count waits for its routed run | S06, T05, S08 |
 | SRAM macros | 32 | 32 (4 per slice) | S04 |
 | Slice size | about 26,000 cells | 15,506 placed instances at 48 entries | S04 |
 | Top's own logic | about 17,000 cells | 30,415 placed cells, 4,616 flops | T02 |
