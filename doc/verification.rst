@@ -383,3 +383,23 @@ the pipeline model (S1 to S4, both bypass sources, the table and the
 row-known bits). ``make model`` runs them with rumur outside CI. Both pass
 on the specification of commit 2559d8a (676,852 and 4,754,270 states), and
 the message model's fault that commits every CMP_WR fails on a legal read.
+
+9 Checks of the ECO revision
+============================
+
+The ECO revision is not built yet. Its sign-off configuration must time
+the items listed below on its own database, in addition to every check of
+the base.
+
+=====================================  =============================================
+Item                                   Check
+=====================================  =============================================
+``trace3_ready`` at the east pins      Output budget of 0.611 ns from the mean clock
+                                       arrival, with the ready register at the centre
+                                       and about 375 um of repeated wire
+                                       (specification.rst, section 10)
+Stream 3 inputs at the east pins       Input budget of 0.611 ns to the input
+                                       registers at the centre
+Changed instances                      At most 5% of the top's, the [frozen] table
+                                       against the base's final database
+=====================================  =============================================
