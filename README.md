@@ -73,7 +73,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the lock and runs the testbench and the mutants at both levels.
+It checks the lock and runs the testbench, coverage and the mutants at both levels.
 Beside them it takes the slice through placement, runs its constraint,
 macro and supply checks on the stitched database (each also on a planted
 fault), holds the placed slice to the floorplan and scan targets, and runs
