@@ -282,8 +282,9 @@ The cases listed below are not tested yet.
 ---------------------
 
 The mutation checks of both levels pass on the RTL of commit bdcbbdd
-(slice 26 of 30 and 17 of 20 in run S08, top 26 of 30 and 18 of 20 in a
-run of the CI checks on the bench of commit 4d2ad61). Survivors that the bench could reach but does not catch yet are
+and the bench of commit 757c8f8 (slice 27 of 30 and 17 of 20, top 26 of
+30 and 18 of 20, in runs of the CI checks). The slice's survivor 21, an
+entry's write mark stuck at 1, is caught since that bench. Survivors that the bench could reach but does not catch yet are
 listed below. Each needs a better test.
 
 * The expiry's own-record match (``expired_hit`` in ``inflight_table.sv``)
