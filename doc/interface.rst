@@ -69,7 +69,8 @@ edge, and no record is lost or reordered inside the engine.
 The seven chains are listed below. Each chain lies in one clock domain.
 Chains 0 to 3 pass through the slices in order from `u_slice0` to
 `u_slice7`. In shift mode both clocks run at 10 ns and `scan_en` is high.
-Flip-flops of the top-level reset synchronizers are in no chain.
+Flip-flops of the top-level reset synchronizers (``u_core_reset`` and
+``u_ring_reset``) are in no chain.
 
 =======  ============  ==============================================
 Chain    Clock         Contents

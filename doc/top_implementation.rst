@@ -80,8 +80,8 @@ Stream 3's group moves there in the ECO.
 ==================
 
 Every trace input buffer, the trace input registers, each stream's ready
-gate, ready register and local reset synchronizer, and the ready output
-buffer stand at the centre of the south band. Streams 0 and 1 have only
+gate, ready register and port-open register, and the ready output buffer
+stand at the centre of the south band. Streams 0 and 1 have only
 wire between each buffer and its pin. Each input of streams 2 and 3 has a
 BUFx4f repeater halfway between pin and buffer, one per row from the bottom
 of the band, because the 300 um of wire would otherwise give the buffer up
