@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. top_t06_review_rtl.rst: top rebuilt on the changed RTL to its tree
+.. top_t06_review_rtl.rst: top rebuilt on the changed RTL to global route
 .. ===========================================================================
 
 ==============================================
@@ -59,6 +59,24 @@ builder reaches that cluster late. The next change is a clock leaf of
 their own beside the cluster, built like the slices' tree, and a pass
 that brings the agents' port registers to the mean.
 
-Global routing was started on this database. Detailed routing, the
-post-route repair stage (14_route_eco, not yet run) and sign-off of the
-top on the changed RTL are the next runs.
+Global routing on this database (47 min) left no overflow, with the same
+layer adjustments as run T04. Its figures, on global-route parasitics,
+are listed below.
+
+=============================  ============
+Figure                         Global route
+=============================  ============
+Setup WNS, SS (ps)             -0.41
+Setup TNS, SS (ps)             -0.41
+Hold WNS, FF (ps)              -131.5
+Hold buffers added             4
+Overflow                       0
+Signal wire (um)               644,796
+Cell area (um2)                5,173
+=============================  ============
+
+Hold repair found 932 endpoints and gave up (RSZ-0064) after 4 buffers,
+because the worst misses sit on the stream input nets that are kept from
+repair. Detailed routing was not started, since hold is far from met and
+its cause lies in the tree. The post-route repair stage (14_route_eco)
+has not run yet.

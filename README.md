@@ -20,7 +20,7 @@ of the second design review. It passed routing and DRC but missed setup
 by 195 ps, hold by 43 ps, the skew at its port registers and the
 transition limit at 287 pins, and its power and drop analysis did not
 run. The top has been rebuilt on the current RTL with the fixes for those
-misses up to global routing (run T06), and is not yet routed again. Every
+misses up to global routing (run T06), with no overflow and setup within 0.4 ps, but hold misses by 131 ps on the stream input registers, whose clock leaf arrives late. It is not yet routed again. Every
 open item is listed in `signoff/pending` with its figure.
 
 The RTL was first frozen at commit dc58644 and is frozen again at commit
@@ -36,7 +36,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup +27.4 ps, hold +2.5 ps at FF, routed and extracted | S08 |
-| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup -194.7 ps on clock gate enables, 183 endpoints (previous RTL); after the tree on the changed RTL +19.8 ps on placement parasitics, hold -108.2 ps at FF | T05, T06, pending |
+| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup -194.7 ps on clock gate enables, 183 endpoints (previous RTL); on the changed RTL -0.4 ps at global route, hold -131.5 ps at FF on the stream input registers behind a late clock leaf | T05, T06, pending |
 | Scan shift | 100 MHz | placed WNS +5.09 ns at the top | T02 |
 | Hold | at FF | slice +2.5 ps (sign-off); top -43.0 ps on scan inputs (old RTL) | S08, T05, pending |
 | Clock skew across the hierarchy | at most 100 ps | slices' registers balanced to the top's mean within 5 ps at SS (tree stage); flat measurement not yet run | T04, pending |
