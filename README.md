@@ -16,12 +16,14 @@ over eight copies of one hardened partition (`shadow_slice`).
 The design is not signed off. The slice (`shadow_slice`) is routed to GDS
 and passes its full sign-off run on the current RTL (run S08). The top's
 last routed sign-off run (run T05) was made on the RTL before the changes
-of the second design review. It passed routing and DRC but missed setup
-by 195 ps, hold by 43 ps, the skew at its port registers and the
-transition limit at 287 pins, and its power and drop analysis did not
-run. The top has been rebuilt on the current RTL with the fixes for those
-misses up to global routing (run T06), with no overflow and setup within 0.4 ps, but hold misses by 131 ps on the stream input registers, whose clock leaf arrives late. It is not yet routed again. Every
-open item is listed in `signoff/pending` with its figure.
+of the second design review. It passed routing and DRC but missed setup by
+195 ps, hold by 43 ps, the skew at its port registers and the transition
+limit at 287 pins, and its power and drop analysis did not run. The top
+has been rebuilt on the current RTL with the fixes for those misses up to
+global routing (run T06), with no overflow and setup within 0.4 ps, but
+hold misses by 131 ps on the stream input registers, whose clock leaf
+arrives late. It is not yet routed again. Every open item is listed in
+`signoff/pending` with its figure.
 
 The RTL was first frozen at commit dc58644 and is frozen again at commit
 bdcbbdd, after the three cases of the second design review that held and
