@@ -31,3 +31,9 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline fixed at RTL freeze: 75.60 x 84.24 um from the 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6368.0
+max = 6369.0

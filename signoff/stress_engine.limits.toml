@@ -67,3 +67,9 @@ min = 3960
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 786 x 131 um, the 6:1 strip over eight slices
+[[goal]]
+figure = "die_area_um2"
+min = 102965.0
+max = 102967.0
