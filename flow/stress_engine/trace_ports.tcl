@@ -90,12 +90,15 @@ namespace eval trace_ports {
   # --------------------------------------------------------------------------
   # Slots
   # --------------------------------------------------------------------------
-  # Each stream has a window of the cluster, 3 0 1 2 from west to east, and
+  # Each stream has a window of the cluster, 0 1 2 3 from west to east, and
   # fills rows upwards from the bottom of the core. A buffer slot is left
-  # west of every register for the port buffer that comes later.
+  # west of every register for the port buffer that comes later. Stream 3
+  # takes the east window: the ECO moves its pins to the east end of the
+  # south edge, and its ready path keeps only a few ps once the registers,
+  # which the ECO can move 15 um at most, are clock leaves.
   proc window {stream} {
     global die_width trace_cluster_width
-    set order [lsearch -exact {3 0 1 2} $stream]
+    set order [lsearch -exact {0 1 2 3} $stream]
     set width [expr {$trace_cluster_width / 4.0}]
     set x1 [expr {$die_width / 2.0 - $trace_cluster_width / 2.0 + $order * $width}]
     return [list $x1 [expr {$x1 + $width}]]
