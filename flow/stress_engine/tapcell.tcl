@@ -5,7 +5,10 @@
 source [file join [file dirname [info script]] open.tcl]
 open_stage $env(IN_DB)
 
-set tap_master TAPCELL_ASAP7_75t_[lindex $vt_flavours 0]
+# The top places the slice's own tap master (RVT). The sign-off lvs finds
+# taps by the masters that the top places, so with LVT taps here every
+# n-well inside the slices reads as untied.
+set tap_master TAPCELL_ASAP7_75t_R
 
 tapcell -distance $tap_distance \
   -tapcell_master $tap_master \
