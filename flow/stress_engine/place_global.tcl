@@ -42,42 +42,42 @@ for {set stream 0} {$stream < 4} {incr stream} {
 # ----------------------------------------------------------------------------
 # Left free, the agents gathered at the centre of the north band, pulled
 # by the notice bus and the configuration registers (agent 0's registers
-# at a median x of 254 um against its stop at 49 um). Each agent's
-# registers and its request port-open register are fenced over its stop
-# for global placement, so that the column's clock tap serves its own
-# agent and the request ports keep short wires. Synthesis kept no names on
-# the agents' gates, which follow their registers. The fences are taken
-# off after global placement, so that repair and the clock tree place
-# freely around the agents.
-set block    [ord::get_db_block]
-set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
-set band_y1  [[$block getCoreArea] yMax]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] > round(($south_band + 1.0) * $dbu)} { set band_y1 [expr {min($band_y1, [$box yMin])}] }
+# at a median x of 254 um against its stop at 49 um). Fences stop the
+# global placer here (GPL-0304, with no free area seen in the fence), so
+# each agent's registers and its request port-open register are packed
+# over its stop instead, with two free slots after each, and held for
+# global placement. Synthesis kept no names on the agents' gates, which
+# follow their registers. The registers are released afterwards, so that
+# repair and detailed placement move them like any other cell.
+set block     [ord::get_db_block]
+set slice_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}] }
 }
-set band_y2  [[$block getCoreArea] yMax]
-set fences {}
+set slice_top [expr {$slice_top / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set released {}
 for {set stop 0} {$stop < 8} {incr stop} {
   set x [expr {($stop + 0.5) * $die_width / 8.0}]
-  set region [odb::dbRegion_create $block agent${stop}_fence]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round(($x - $agent_fence_width / 2.0) * $dbu)}] $band_y1 \
-    [expr {round(($x + $agent_fence_width / 2.0) * $dbu)}] $band_y2
-  set group [odb::dbGroup_create $region agent${stop}]
-  set members 0
+  set members {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match "u_agent${stop}.*" $name] ||
         ([regexp {^request_open\\?\[([0-9]+)\\?\]} $name -> index] && $index == $stop)} {
-      $group addInst $inst
-      incr members
+      lappend members $inst
     }
   }
-  puts [format "agent %d: %d registers fenced at x %.1f to %.1f um" $stop $members \
-    [expr {$x - $agent_fence_width / 2.0}] [expr {$x + $agent_fence_width / 2.0}]]
-  if {$members == 0} { error "no cells found for agent $stop" }
-  lappend fences $group $region
+  if {![llength $members]} { error "no registers found for agent $stop" }
+  set cells {}
+  foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $members] {
+    lappend cells $inst NULL NULL
+  }
+  set x1 [expr {$x - $agent_window / 2.0}]
+  set x2 [expr {$x + $agent_window / 2.0}]
+  if {![trace_ports::pack_window $x1 $x2 $slice_top $cells $trace_buffer_slot]} {
+    error "agent $stop does not fit between $x1 and $x2 um"
+  }
+  puts [format "agent %d: %d registers held at x %.1f to %.1f um" $stop [llength $members] $x1 $x2]
+  lappend released {*}$members
 }
 
 # ----------------------------------------------------------------------------
@@ -89,9 +89,6 @@ for {set stop 0} {$stop < 8} {incr stop} {
 global_placement -timing_driven -routability_driven -density $place_density \
   -keep_resize_below_overflow 0
 
-foreach {group region} $fences {
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
+foreach inst $released { $inst setPlacementStatus PLACED }
 
 save_stage $env(OUT_DB)

@@ -58,7 +58,7 @@ set bump_pad_width         16.0
 # ----------------------------------------------------------------------------
 set trace_cluster_width    40.0
 set trace_buffer_slot      0.54
-set agent_fence_width      16.0
+set agent_window           16.0
 set place_density          0.55
 
 # ----------------------------------------------------------------------------

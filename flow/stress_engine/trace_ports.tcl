@@ -127,8 +127,17 @@ namespace eval trace_ports {
   # Packs the given cells into the stream's window. A cell listed as NULL
   # reserves a slot of the buffer width.
   proc pack {stream cells slot_width} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign [window $stream] x1 x2
+    if {![pack_window $x1 $x2 0.0 $cells $slot_width]} {
+      error "trace_ports: stream $stream does not fit its window"
+    }
+  }
+
+  # Packs cells between x1 and x2 um into the rows at or above y1 um, from
+  # the lowest row up. Returns 0 if they do not fit.
+  proc pack_window {x1 x2 y1 cells slot_width} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set y1 [expr {round($y1 * $dbu)}]
     set x1 [expr {round($x1 * $dbu)}]
     set x2 [expr {round($x2 * $dbu)}]
     set gap [expr {round($slot_width * $dbu)}]
@@ -137,7 +146,7 @@ namespace eval trace_ports {
     foreach entry [rows_by_height] {
       lassign $entry row
       set box [$row getBBox]
-      if {[$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+      if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMin] < $y1} continue
       set site [[$row getSite] getWidth]
       set origin [$box xMin]
       set spans [occupied $row]
@@ -166,9 +175,9 @@ namespace eval trace_ports {
         set queue [lrange $queue 1 end]
         set cursor [expr {$cursor + $width + $site}]
       }
-      if {![llength $queue]} { return }
+      if {![llength $queue]} { return 1 }
     }
-    error "trace_ports: stream $stream does not fit its window"
+    return 0
   }
 
   # --------------------------------------------------------------------------
