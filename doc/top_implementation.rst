@@ -246,6 +246,10 @@ trace_ports            One buffer per trace pin net (after one repeater on
                        the inputs of streams 2 and 3), buffers and
                        registers within 25 um of the centre line, below the
                        slice row
+stream3_east           Stream 3's port buffers, ready gate and registers
+                       starting east of the die centre
+agents_over_stops      Each request agent's registers at a median x within
+                       20 um of its stop, all above the slice row
 scan_inputs            Every scan flop's SI driven
 scan_chains            Each chain from its scan_in to its scan_out, one
                        clock, no reset synchronizer, every scan flop once,
@@ -254,6 +258,7 @@ scan_chains            Each chain from its scan_in to its scan_out, one
 
 ``tests/floorplan_check_bad.sh`` damages copies of a good placed database
 (a rotated slice, a wide channel, a moved trace buffer, a cell in the
-keep-out, a request pin on the south edge, a pin in the free east end and
-an open scan input) and requires each to fail on its rule, while the good
-database passes.
+keep-out, a request pin on the south edge, a pin in the free east end, an
+open scan input, a register at stream 3's ready gate 5 um west of the
+centre and agent 0's registers at x = 250 um) and requires each to fail on its rule,
+while the good database passes.

@@ -309,8 +309,45 @@ def check_pins(results, block, targets):
 
 
 # ----------------------------------------------------------------------------
-# Trace port buffers at the centre
+# Trace port cells
 # ----------------------------------------------------------------------------
+def trace_port_cells(block, rules, ports, problems):
+    """Port buffer, ready gate and registers of each trace port, as (port, role, inst)."""
+    cells = []
+    for bterm in signal_bterms(block):
+        name = bterm.getName()
+        if not matches(name, ports) or bterm.getNet() is None:
+            continue
+        loads = bterm.getNet().getITerms()
+        if len(loads) != 1 or not is_buffer(loads[0].getInst()):
+            problems.append(f"{name}: the pin net reaches {len(loads)} cells, not one port buffer")
+            continue
+        buffer = loads[0].getInst()
+        if bterm.getIoType() == "INPUT" and matches(name, rules.get("repeated", [])):
+            loads = load_iterms(output_net(buffer))
+            if len(loads) != 1 or not is_buffer(loads[0].getInst()):
+                problems.append(f"{name}: the repeater drives {len(loads)} cells, not one port buffer")
+                continue
+            buffer = loads[0].getInst()
+        cells.append((name, "buffer", buffer))
+        if bterm.getIoType() == "INPUT":
+            for iterm in load_iterms(output_net(buffer)):
+                if not is_register(iterm.getInst()):
+                    problems.append(f"{name}: buffer drives {iterm.getInst().getName()}, not a register")
+                cells.append((name, "register", iterm.getInst()))
+        else:
+            gate = driver(input_nets(buffer)[0])
+            if gate is None or isinstance(gate, odb.dbBTerm):
+                problems.append(f"{name}: no gate drives the port buffer")
+                continue
+            cells.append((name, "gate", gate.getInst()))
+            for net in input_nets(gate.getInst()):
+                source = driver(net)
+                if isinstance(source, odb.dbITerm) and is_register(source.getInst()):
+                    cells.append((name, "register", source.getInst()))
+    return cells
+
+
 def check_trace_ports(results, block, targets):
     rules = targets.get("trace_ports")
     if not rules:
@@ -321,47 +358,73 @@ def check_trace_ports(results, block, targets):
     macros = [inst.getBBox().yMin() for inst in block.getInsts() if inst.getMaster().isBlock()]
     band_top = min(macros) if macros else die.yMax()
     problems = []
-
-    def placed_at_centre(inst, role, port):
+    cells = trace_port_cells(block, rules, rules["ports"], problems)
+    for port, role, inst in cells:
         x, y = centre(inst.getBBox())
         if abs(x - middle) > tolerance or y > band_top:
             problems.append(f"{port}: {role} {inst.getName()} at "
                             f"({microns(block, x):.1f}, {microns(block, y):.1f}) um")
-
-    count = 0
-    for bterm in signal_bterms(block):
-        name = bterm.getName()
-        if not matches(name, rules["ports"]) or bterm.getNet() is None:
-            continue
-        cells = bterm.getNet().getITerms()
-        if len(cells) != 1 or not is_buffer(cells[0].getInst()):
-            problems.append(f"{name}: the pin net reaches {len(cells)} cells, not one port buffer")
-            continue
-        buffer = cells[0].getInst()
-        if bterm.getIoType() == "INPUT" and matches(name, rules.get("repeated", [])):
-            loads = load_iterms(output_net(buffer))
-            if len(loads) != 1 or not is_buffer(loads[0].getInst()):
-                problems.append(f"{name}: the repeater drives {len(loads)} cells, not one port buffer")
-                continue
-            buffer = loads[0].getInst()
-        count += 1
-        placed_at_centre(buffer, "buffer", name)
-        if bterm.getIoType() == "INPUT":
-            for iterm in load_iterms(output_net(buffer)):
-                if not is_register(iterm.getInst()):
-                    problems.append(f"{name}: buffer drives {iterm.getInst().getName()}, not a register")
-                placed_at_centre(iterm.getInst(), "register", name)
-        else:
-            gate = driver(input_nets(buffer)[0])
-            if gate is None or isinstance(gate, odb.dbBTerm):
-                problems.append(f"{name}: no gate drives the port buffer")
-                continue
-            placed_at_centre(gate.getInst(), "gate", name)
-            for net in input_nets(gate.getInst()):
-                source = driver(net)
-                if isinstance(source, odb.dbITerm) and is_register(source.getInst()):
-                    placed_at_centre(source.getInst(), "register", name)
+    count = sum(1 for cell in cells if cell[1] == "buffer")
     results.record("trace_ports", problems, f"({count} port buffers)")
+
+
+# The ECO moves stream 3's pins to the east end and its cells 15 um at
+# most, so every one of them must start east of the cluster's centre.
+def check_stream_east(results, block, targets):
+    rules = targets.get("stream3_east")
+    if not rules:
+        return
+    die = block.getDieArea()
+    middle = (die.xMin() + die.xMax()) / 2
+    problems = []
+    cells = trace_port_cells(block, targets["trace_ports"], rules["ports"], problems)
+    ports = {port for port, _, _ in cells}
+    if len(ports) != rules["port_count"]:
+        problems.append(f"cells found for {len(ports)} ports of {' '.join(rules['ports'])}, "
+                        f"target {rules['port_count']}")
+    for port, role, inst in cells:
+        west = middle - inst.getBBox().xMin()
+        if west > 0:
+            problems.append(f"{port}: {role} {inst.getName()} reaches {microns(block, west):.2f} um "
+                            f"west of the centre")
+    results.record("stream3_east", problems, f"({len({cell[2].getName() for cell in cells})} cells)")
+
+
+# ----------------------------------------------------------------------------
+# Request agents over their stops
+# ----------------------------------------------------------------------------
+def check_agents(results, block, targets):
+    rules = targets.get("agents_over_stops")
+    if not rules:
+        return
+    width = block.getDieArea().dx()
+    tolerance = rules["tolerance"] * block.getDbUnitsPerMicron()
+    macros = [inst.getBBox().yMax() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    problems = []
+    if not macros:
+        problems.append("no macro row, so the north band is unknown")
+    band_bottom = max(macros, default=0)
+    registers = [inst for inst in block.getInsts() if is_register(inst)]
+    first, last = rules["range"]
+    for index in range(first, last + 1):
+        pattern = rules["instances"].replace("{k}", str(index))
+        members = [inst for inst in registers if matches(inst.getName(), [pattern])]
+        if not members:
+            problems.append(f"{pattern}: no registers")
+            continue
+        offset_index, divisor = rules["centre"]
+        stop = (index + offset_index) / divisor * width
+        positions = sorted(centre(inst.getBBox())[0] for inst in members)
+        count = len(positions)
+        median = (positions[(count - 1) // 2] + positions[count // 2]) / 2
+        if abs(median - stop) > tolerance:
+            problems.append(f"{pattern}: median x {microns(block, median):.1f} um, "
+                            f"stop {microns(block, stop):.1f} um")
+        south = [inst for inst in members if inst.getBBox().yMin() < band_bottom]
+        if south:
+            problems.append(f"{pattern}: {len(south)} of {count} registers below the north band, "
+                            f"e.g. {south[0].getName()}")
+    results.record("agents_over_stops", problems)
 
 
 # ----------------------------------------------------------------------------
@@ -526,6 +589,8 @@ def main():
     check_macros(results, block, targets)
     check_pins(results, block, targets)
     check_trace_ports(results, block, targets)
+    check_stream_east(results, block, targets)
+    check_agents(results, block, targets)
     check_scan(results, block, targets)
 
     if results.failed:

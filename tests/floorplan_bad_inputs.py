@@ -74,6 +74,37 @@ def trace_pin_east_end(block):
     move_pin(block, "trace2_ready", die.xMax() - micron(block, 10.0), 0)
 
 
+# A register at stream 3's ready gate goes 5 um west of the die centre,
+# which the centre line's 25 um tolerance still allows.
+def stream3_west_register(block):
+    buffer = block.findBTerm("trace3_ready").getNet().getITerms()[0].getInst()
+    gate_input = [iterm for iterm in buffer.getITerms() if iterm.isInputSignal()][0].getNet()
+    gate = [iterm for iterm in gate_input.getITerms() if iterm.isOutputSignal()][0].getInst()
+    for iterm in gate.getITerms():
+        if not iterm.isInputSignal() or iterm.getNet() is None:
+            continue
+        for source in iterm.getNet().getITerms():
+            inst = source.getInst()
+            if source.isOutputSignal() and inst.findITerm("CLK") is not None:
+                die = block.getDieArea()
+                x = (die.xMin() + die.xMax()) // 2 - micron(block, 5.0)
+                place(inst, x, inst.getLocation()[1])
+                print(f"moved {inst.getName()}")
+                return
+    sys.exit("no register drives the trace3_ready gate")
+
+
+def agent_off_stop(block):
+    moved = 0
+    for inst in block.getInsts():
+        if inst.getName().startswith("u_agent0.") and inst.findITerm("CLK") is not None \
+                and not inst.getMaster().getName().startswith("ICG"):
+            place(inst, micron(block, 250.0), inst.getLocation()[1])
+            moved += 1
+    if not moved:
+        sys.exit("no register of u_agent0 found")
+
+
 def open_scan_input(block):
     for inst in block.getInsts():
         if inst.getMaster().getName().startswith("SDF"):
@@ -90,6 +121,8 @@ CASES = {
     "request_pin_south": request_pin_south,
     "trace_pin_east_end": trace_pin_east_end,
     "open_scan_input": open_scan_input,
+    "stream3_west_register": stream3_west_register,
+    "agent_off_stop": agent_off_stop,
 }
 
 

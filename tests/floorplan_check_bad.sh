@@ -43,13 +43,15 @@ while read -r case rule; do
     echo "$case: fails on $rule as it must"
   fi
 done <<'CASES'
-rotate_slice        macro_orientation
-widen_channel       macro_row
-move_trace_buffer   trace_ports
-cell_in_keepout     keepouts
-request_pin_south   pin_sides
-trace_pin_east_end  pin_positions
-open_scan_input     scan_inputs
+rotate_slice           macro_orientation
+widen_channel          macro_row
+move_trace_buffer      trace_ports
+cell_in_keepout        keepouts
+request_pin_south      pin_sides
+trace_pin_east_end     pin_positions
+open_scan_input        scan_inputs
+stream3_west_register  stream3_east
+agent_off_stop         agents_over_stops
 CASES
 
 exit $status
