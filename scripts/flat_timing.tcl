@@ -3,8 +3,9 @@
 # flat_timing.tcl: flat timing and clock skew across both levels
 # ============================================================================
 # sta passes no arguments to a script, so the shell hands them over in the
-# environment. The backslash that ends this line hides the exec from Tcl. \
-exec env FLAT_TIMING_ARGS="$*" sta -no_init -no_splash -threads 4 -exit "$0"
+# environment, with FLAT_TIMING_THREADS for a machine shared with other
+# runs. The backslash that ends this line hides the exec from Tcl. \
+exec env FLAT_TIMING_ARGS="$*" sta -no_init -no_splash -threads "${FLAT_TIMING_THREADS:-4}" -exit "$0"
 
 set top    stress_engine
 set block  shadow_slice
@@ -31,14 +32,22 @@ proc quiet {step script} {
 # ----------------------------------------------------------------------------
 if {![info exists env(FLAT_TIMING_ARGS)]} { fail "run as scripts/flat_timing.tcl ARGUMENTS, not by sta" }
 set usage "-corner slow|fast -mode NAME -sdc FILE -top_netlist FILE -slice_netlist FILE\
-  -top_spef FILE -slice_spef FILE -report FILE -summary FILE \[-skew_limit PS\]"
-array set option {-skew_limit 100}
+  -top_spef FILE -slice_spef FILE -report FILE -summary FILE \[-level_offset_limit PS\]\
+  \[-top_deviation_limit PS\] \[-slice_deviation_limit PS\] \[-skew_limit PS\]"
+set limits {-level_offset_limit -top_deviation_limit -slice_deviation_limit -skew_limit}
+array set option {
+  -level_offset_limit    10
+  -top_deviation_limit   40
+  -slice_deviation_limit 35
+  -skew_limit            100
+}
 set words $env(FLAT_TIMING_ARGS)
 while {[llength $words]} {
   set words [lassign $words key]
   switch -- $key {
     -corner - -mode - -sdc - -top_netlist - -slice_netlist - -top_spef - -slice_spef -
-    -report - -summary - -skew_limit {
+    -report - -summary - -level_offset_limit - -top_deviation_limit - -slice_deviation_limit -
+    -skew_limit {
       if {![llength $words]} { fail "$key needs a value" }
       set words [lassign $words option($key)]
     }
@@ -53,7 +62,11 @@ foreach key {-sdc -top_netlist -slice_netlist -top_spef -slice_spef} {
   if {![file readable $option($key)]} { fail "$key $option($key) is missing or unreadable" }
 }
 if {![dict exists {slow SS fast FF} $option(-corner)]} { fail "-corner is slow or fast, not $option(-corner)" }
-if {![string is double -strict $option(-skew_limit)]} { fail "-skew_limit $option(-skew_limit) is no number" }
+foreach key $limits {
+  if {![string is double -strict $option($key)] || $option($key) < 0} {
+    fail "$key $option($key) is no number of ps at or above 0"
+  }
+}
 if {![info exists env(FLOW_HOME)]} { fail "FLOW_HOME is not set, so the ASAP7 Liberty can't be found" }
 
 set problems {}
@@ -157,6 +170,84 @@ foreach {check side} {setup max hold min} {
 }
 
 # ----------------------------------------------------------------------------
+# Trace port registers
+# ----------------------------------------------------------------------------
+# The input registers sit behind port buffers and, on streams 2 and 3, a
+# repeater. The ready and port-open registers drive the ready gate, which
+# reaches its pin through a port buffer. Both are found on the timing
+# graph, so their names need not follow the RTL.
+set flops {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set flops [get_full_name [get_cells -of_objects $pin]] 1
+}
+
+proc wire_pins {pin direction} {
+  set vertex [lindex [$pin vertices] [expr {$direction eq "out" ? 0 : "end"}]]
+  set edges [expr {$direction eq "out" ? [$vertex out_edge_iterator] : [$vertex in_edge_iterator]}]
+  set found {}
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ne "wire"} continue
+    lappend found [[expr {$direction eq "out" ? [$edge to] : [$edge from]}] pin]
+  }
+  $edges finish
+  return $found
+}
+
+proc is_buffer {cell} {
+  return [regexp {^(BUF|HB)} [get_property $cell ref_name]]
+}
+
+proc cell_pins {cell direction} {
+  return [get_pins -quiet -of_objects $cell -filter "direction == $direction"]
+}
+
+# Registers that a pin drives, or that drive it, through buffers alone.
+proc buffered_registers {pin direction} {
+  set found {}
+  foreach other [wire_pins $pin $direction] {
+    if {[$other is_top_level_port]} continue
+    set cell [get_cells -of_objects $other]
+    if {[dict exists $::flops [get_full_name $cell]]} {
+      lappend found [get_full_name $cell]
+    } elseif {[is_buffer $cell]} {
+      foreach next [cell_pins $cell [expr {$direction eq "out" ? "output" : "input"}]] {
+        lappend found {*}[buffered_registers $next $direction]
+      }
+    }
+  }
+  return $found
+}
+
+proc ready_registers {pin} {
+  while {1} {
+    set drivers [wire_pins $pin in]
+    if {[llength $drivers] != 1 || [[lindex $drivers 0] is_top_level_port]} { return {} }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    if {![is_buffer $cell]} break
+    set pin [lindex [cell_pins $cell input] 0]
+  }
+  if {[dict exists $::flops [get_full_name $cell]]} { return [list [get_full_name $cell]] }
+  set found {}
+  foreach input [cell_pins $cell input] { lappend found {*}[buffered_registers $input in] }
+  return $found
+}
+
+set stream_registers {}
+set trace_ports [get_ports -quiet trace*]
+if {![llength $trace_ports]} { error "the top has no trace ports" }
+foreach port $trace_ports {
+  set pin [sta::get_port_pin $port]
+  if {[get_property $port direction] eq "input"} {
+    set found [buffered_registers $pin out]
+  } else {
+    set found [ready_registers $pin]
+  }
+  if {![llength $found]} { error "no register found at trace port [get_full_name $port]" }
+  foreach name $found { dict set stream_registers $name 1 }
+}
+
+# ----------------------------------------------------------------------------
 # Clock latency at every register clock pin
 # ----------------------------------------------------------------------------
 # Flops come from all_registers. The register files' clock pins are added,
@@ -171,8 +262,21 @@ foreach pin [get_pins -quiet -of_objects $macros -filter "is_clock == 1"] {
   if {[lsearch -exact $pins $pin] < 0} { lappend pins $pin }
 }
 
+proc register_class {pin} {
+  set name [get_full_name $pin]
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $::macro_pins $name]} { return "register files" }
+  if {[regexp {^u_slice\d+/} $name]} { return "slice flops" }
+  if {[regexp {^u_agent(\d+)\.} $cell -> index]} {
+    return [expr {$index < $::copies / 2 ? "west agents" : "east agents"}]
+  }
+  if {[regexp {^u_router\.} $cell] || [dict exists $::stream_registers $cell]} { return "router and streams" }
+  return "other top flops"
+}
+
 set latency {}
 set unclocked 0
+set unread 0
 foreach pin $pins {
   set vertex [lindex [$pin vertices] 0]
   set arrivals {}
@@ -180,7 +284,7 @@ foreach pin $pins {
     set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> clock mark]} continue
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> clock mark]} { incr unread; continue }
       set edge [expr {$mark eq "^" ? "rise" : "fall"}]
       dict lappend arrivals $clock [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
     }
@@ -188,44 +292,128 @@ foreach pin $pins {
   }
   if {![dict size $arrivals]} { incr unclocked; continue }
   set name [get_full_name $pin]
-  if {[dict exists $macro_pins $name]} {
-    set group "register files"
-  } elseif {[regexp {^u_slice\d+/} $name]} {
-    set group "slice flops"
-  } else {
-    set group "top flops"
-  }
+  set class [register_class $pin]
   dict for {clock times} $arrivals {
-    set mean [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-    dict lappend latency $clock [list [sta::time_sta_ui $mean] $name $group]
+    set mean [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
+    if {![string is double -strict $mean] || abs($mean) > 1e6} { error "$name has no finite $clock arrival ($mean)" }
+    dict lappend latency $clock [list $mean $name $class]
   }
 }
 if {![dict size $latency]} { error "no register clock pin has a clock arrival" }
 if {$unclocked} { lappend problems "$unclocked register clock pins see no clock" }
+if {$unread} { lappend problems "$unread arrivals at register clock pins have a tag that could not be read" }
 
-lappend lines "" "Clock latency at the register clock pins of both levels." ""
-lappend lines "| clock | registers | count | earliest (ps) | latest (ps) | spread (ps) | limit | verdict | earliest pin | latest pin |"
-lappend lines "|---|---|---:|---:|---:|---:|---|---|---|---|"
+# ----------------------------------------------------------------------------
+# Latency by group
+# ----------------------------------------------------------------------------
+set top_classes {"west agents" "east agents" "router and streams" "other top flops"}
+set groups [list \
+  "west agents"        {"west agents"} \
+  "east agents"        {"east agents"} \
+  "router and streams" {"router and streams"} \
+  "other top flops"    {"other top flops"} \
+  "top flops"          $top_classes \
+  "slice flops"        {"slice flops"} \
+  "register files"     {"register files"} \
+  "both levels"        [concat $top_classes {"slice flops"}]]
+set required {
+  core_clk {"west agents" "east agents" "router and streams" "other top flops" "top flops"
+            "slice flops" "register files" "both levels"}
+  ring_clk {"top flops" "slice flops" "both levels"}
+}
+dict for {clock names} $required {
+  if {![dict exists $latency $clock]} { error "no register clock pin sees $clock" }
+}
+
+proc statistics {entries} {
+  set sorted [lsort -real -index 0 $entries]
+  set total 0.0
+  foreach entry $entries { set total [expr {$total + [lindex $entry 0]}] }
+  lassign [lindex $sorted 0] earliest earliest_pin
+  lassign [lindex $sorted end] latest latest_pin
+  return [dict create count [llength $entries] mean [expr {$total / [llength $entries]}] \
+    earliest $earliest latest $latest spread [expr {$latest - $earliest}] \
+    earliest_pin $earliest_pin latest_pin $latest_pin]
+}
+
+lappend lines "" "Clock latency at the register clock pins of both levels, by group." ""
+lappend lines "| clock | registers | count | mean (ps) | earliest (ps) | latest (ps) | spread (ps) | earliest pin | latest pin |"
+lappend lines "|---|---|---:|---:|---:|---:|---:|---|---|"
+set stats {}
 dict for {clock entries} $latency {
-  foreach group {"top flops" "slice flops" "register files" all} {
-    set members [expr {$group eq "all" ? $entries : [lsearch -all -inline -exact -index 2 $entries $group]}]
-    if {![llength $members]} continue
-    set sorted [lsort -real -index 0 $members]
-    lassign [lindex $sorted 0] earliest earliest_pin
-    lassign [lindex $sorted end] latest latest_pin
-    set spread [expr {$latest - $earliest}]
-    set limit ""
-    set verdict ""
-    if {$group eq "all"} {
-      set limit "<= $option(-skew_limit)"
-      set verdict [expr {$spread <= $option(-skew_limit) ? "pass" : "FAIL"}]
-      if {$verdict ne "pass"} { lappend problems "$clock latency spread [format %.1f $spread] ps" }
+  foreach {group classes} $groups {
+    set members {}
+    foreach entry $entries {
+      if {[lindex $entry 2] in $classes} { lappend members $entry }
     }
-    lappend lines [format "| %s | %s | %d | %.1f | %.1f | %.1f | %s | %s | %s | %s |" $clock $group \
-      [llength $members] $earliest $latest $spread $limit $verdict $earliest_pin $latest_pin]
+    if {![llength $members]} {
+      if {[dict exists $required $clock] && $group in [dict get $required $clock]} {
+        error "no $group found on $clock"
+      }
+      if {$group ne "both levels"} { lappend lines "| $clock | $group | 0 | - | - | - | - | - | - |" }
+      continue
+    }
+    set row [statistics $members]
+    dict set stats $clock $group $row
+    if {$group eq "both levels"} continue
+    lappend lines [format "| %s | %s | %d | %.1f | %.1f | %.1f | %.1f | %s | %s |" $clock $group \
+      [dict get $row count] [dict get $row mean] [dict get $row earliest] [dict get $row latest] \
+      [dict get $row spread] [dict get $row earliest_pin] [dict get $row latest_pin]]
   }
 }
-lappend lines "" "Register clock pins with no clock: $unclocked."
+
+# ----------------------------------------------------------------------------
+# Skew budget
+# ----------------------------------------------------------------------------
+# The register files are clocked ahead of the slice flops on purpose, so
+# they are reported and left out of the budget. Their paths to and from
+# the flops are in the setup and hold rows.
+proc farthest {row mean} {
+  set late [expr {[dict get $row latest] - $mean}]
+  set early [expr {[dict get $row earliest] - $mean}]
+  if {abs($late) >= abs($early)} { return [list $late [dict get $row latest_pin]] }
+  return [list $early [dict get $row earliest_pin]]
+}
+
+# A spread is held below its limit, a signed distance within it either way.
+proc budget {clock check value limit pin problem {kind distance}} {
+  set pass [expr {abs($value) <= $limit}]
+  set shown [format [expr {$kind eq "spread" ? "%.1f" : "%+.1f"}] $value]
+  set bound "[expr {$kind eq "spread" ? "<=" : "+/-"}] $limit"
+  lappend ::lines "| $clock | $check | $shown | $bound | [expr {$pass ? "pass" : "FAIL"}] | $pin |"
+  if {!$pass} { lappend ::problems [format $problem $shown] }
+}
+
+lappend lines "" "Skew budget at $option(-corner) ($tag). The level means and every flop's distance from its\
+  level's mean are held on core_clk, the spread over both levels on every clock. Register files are\
+  reported and not counted." ""
+lappend lines "| clock | check | value (ps) | limit (ps) | verdict | pin |"
+lappend lines "|---|---|---:|---|---|---|"
+dict for {clock rows} $stats {
+  if {$clock eq "core_clk"} {
+    set top_mean [dict get $rows "top flops" mean]
+    set slice_mean [dict get $rows "slice flops" mean]
+    budget $clock "top flops' mean less slice flops' mean" [expr {$top_mean - $slice_mean}] \
+      $option(-level_offset_limit) "" "$clock level means %s ps apart"
+    lassign [farthest [dict get $rows "top flops"] $top_mean] value pin
+    budget $clock "top flop from the top flops' mean" $value $option(-top_deviation_limit) $pin \
+      "$clock top flop %s ps from the top flops' mean"
+    lassign [farthest [dict get $rows "slice flops"] $slice_mean] value pin
+    budget $clock "slice flop from the slice flops' mean" $value $option(-slice_deviation_limit) $pin \
+      "$clock slice flop %s ps from the slice flops' mean"
+  }
+  if {![dict exists $rows "both levels"]} continue
+  set row [dict get $rows "both levels"]
+  budget $clock "spread over both levels" [dict get $row spread] $option(-skew_limit) \
+    "[dict get $row earliest_pin] to [dict get $row latest_pin]" "$clock latency spread %s ps" spread
+  if {$clock eq "core_clk"} {
+    set files [dict get $rows "register files" mean]
+    lappend lines [format "| %s | register files' mean less slice flops' mean | %+.1f | not counted | - | |" \
+      $clock [expr {$files - $slice_mean}]]
+  }
+}
+lappend lines "" "Register clock pins with no clock: $unclocked. Arrivals with an unread tag: $unread.\
+  Trace port registers found on the timing graph: [dict size $stream_registers]."
 
 # OpenSTA adds the clock uncertainty to the skew of timed paths.
 lappend lines [format "Worst skew of timed register paths, uncertainty included: setup %.1f ps, hold %.1f ps." \

@@ -10,6 +10,7 @@ slice_db=build/shadow_slice/final.odb
 top_db=build/stress_engine/final.odb
 supply=0.7
 work=build/own_checks/bad
+sections="flat skew ir stats"
 while (($#)); do
   (($# >= 2)) || { echo "FAIL: $1 needs a value"; exit 1; }
   case $1 in
@@ -19,6 +20,7 @@ while (($#)); do
     --top_db)    top_db=$2 ;;
     --supply)    supply=$2 ;;
     --work)      work=$2 ;;
+    --sections)  sections=$2 ;;
     *) echo "FAIL: unknown argument $1"; exit 1 ;;
   esac
   shift 2
@@ -61,10 +63,25 @@ expect_row() {
   fi
 }
 
-for file in "$slice_run/layout/final.v" "$top_run/layout/final.v" "$slice_run/parasitics/SS.spef" \
-            "$slice_run/parasitics/FF.spef" "$top_run/parasitics/SS.spef" "$top_run/parasitics/FF.spef" \
-            "$slice_db" "$top_db"; do
+# Sections can be left out while a level has no sign-off run, and every
+# one left out is named in the verdict.
+wanted() { [[ " $sections " == *" $1 "* ]]; }
+inputs=()
+for section in $sections; do
+  case $section in
+    flat|skew) inputs+=("$slice_run/layout/final.v" "$top_run/layout/final.v" "$slice_run/parasitics/SS.spef"
+                        "$slice_run/parasitics/FF.spef" "$top_run/parasitics/SS.spef" "$top_run/parasitics/FF.spef") ;;
+    ir)        inputs+=("$slice_run/report.json" "$top_run/report.json") ;;
+    stats)     inputs+=("$slice_db" "$top_db") ;;
+    *)         echo "FAIL: unknown section $section"; exit 1 ;;
+  esac
+done
+for file in "${inputs[@]}"; do
   [[ -f $file ]] || { echo "FAIL: good input $file is missing"; exit 1; }
+done
+skipped=""
+for section in flat skew ir stats; do
+  wanted $section || skipped+=" $section"
 done
 
 # ----------------------------------------------------------------------------
@@ -72,12 +89,14 @@ done
 # ----------------------------------------------------------------------------
 flat() {
   local corner=$1 mode=$2 sdc=$3 top_spef=$4 slice_spef=$5 name=$6
+  shift 6
   scripts/flat_timing.tcl -corner "$corner" -mode "$mode" -sdc "$sdc" \
     -top_netlist "$top_run/layout/final.v" -slice_netlist "$slice_run/layout/final.v" \
     -top_spef "$top_spef" -slice_spef "$slice_spef" \
-    -report "$work/$name.rpt" -summary "$work/$name.md"
+    -report "$work/$name.rpt" -summary "$work/$name.md" "$@"
 }
 
+if wanted flat; then
 expect_row flat_good "$work/flat_good.md" '^\| setup \|.*\| pass \|' \
   flat slow shift constraints/stress_engine/shift.sdc "$top_run/parasitics/SS.spef" "$slice_run/parasitics/SS.spef" flat_good
 
@@ -97,16 +116,15 @@ expect_fail flat_missing_netlist 'missing or unreadable' \
     -top_netlist "$work/none.v" -slice_netlist "$slice_run/layout/final.v" \
     -top_spef "$top_run/parasitics/SS.spef" -slice_spef "$slice_run/parasitics/SS.spef" \
     -report "$work/missing.rpt" -summary "$work/missing.md"
+fi
 
 # ----------------------------------------------------------------------------
-# Flat skew: ring clock into one slice delayed in the top's SPEF
+# Flat skew: slow slice clock pins, zero limits, no west agents
 # ----------------------------------------------------------------------------
-expect_row skew_good "$work/skew_good.md" '^\| ring_clk \| all \| .* \| pass \| ' \
-  flat fast func constraints/stress_engine/func.sdc "$top_run/parasitics/FF.spef" "$slice_run/parasitics/FF.spef" skew_good
-
-# Each resistor on u_slice3's ring_clk pin is made 2000 times larger, as a
-# broken via there would. A name map, if any, is followed.
-python3 - "$top_run/parasitics/FF.spef" "$work/slow_ring.spef" u_slice3 ring_clk <<'EOF'
+# Each resistor on one slice's clock pin in the top's SPEF is made 2000
+# times larger, as a broken via there would. A name map, if any, is followed.
+slow_pin() {
+  python3 - "$@" <<'EOF'
 import re, sys
 good, bad, instance, pin = sys.argv[1:]
 lines = open(good).read().split("\n")
@@ -129,14 +147,58 @@ for number, line in enumerate(lines):
 open(bad, "w").write("\n".join(lines))
 sys.exit(0 if changed else f"no resistor on {instance}:{pin}")
 EOF
-[[ $? -eq 0 ]] || wrong "the top's SPEF has no resistor on u_slice3's ring_clk pin"
+}
+
+# Rows of the good case's skew budget that the damaged cases break.
+budget_rows=("ring_clk \| spread over both levels" "core_clk \| top flops' mean less slice flops' mean"
+             "core_clk \| top flop from the top flops' mean" "core_clk \| slice flop from the slice flops' mean"
+             "core_clk \| spread over both levels")
+
+if wanted skew; then
+expect_row skew_good "$work/skew_good.md" "^\| ${budget_rows[0]} \| .* \| pass \| " \
+  flat fast func constraints/stress_engine/func.sdc "$top_run/parasitics/FF.spef" "$slice_run/parasitics/FF.spef" skew_good
+for row in "${budget_rows[@]:1}"; do
+  if grep -Eq "^\| $row \| .* \| pass \| " "$work/skew_good.md" 2> /dev/null; then
+    ok "skew_good: /$row/ passes"
+  else
+    wrong "skew_good: no passing row /$row/ in $work/skew_good.md"
+  fi
+done
+
+slow_pin "$top_run/parasitics/FF.spef" "$work/slow_ring.spef" u_slice3 ring_clk ||
+  wrong "the top's SPEF has no resistor on u_slice3's ring_clk pin"
 expect_fail skew_slow_slice 'ring_clk latency spread' \
   flat fast func constraints/stress_engine/func.sdc "$work/slow_ring.spef" "$slice_run/parasitics/FF.spef" skew_slow_slice
+
+slow_pin "$top_run/parasitics/FF.spef" "$work/slow_core.spef" u_slice5 core_clk ||
+  wrong "the top's SPEF has no resistor on u_slice5's core_clk pin"
+expect_fail skew_slow_core_slice "core_clk slice flop \+[0-9.]+ ps from the slice flops' mean" \
+  flat fast func constraints/stress_engine/func.sdc "$work/slow_core.spef" "$slice_run/parasitics/FF.spef" skew_slow_core_slice
+
+# No clock tree meets limits of 0 ps, so every budget row fails.
+expect_fail skew_zero_limits \
+  "core_clk level means .* apart, core_clk top flop .*, core_clk slice flop .*, core_clk latency spread .*, ring_clk latency spread" \
+  flat fast func constraints/stress_engine/func.sdc "$top_run/parasitics/FF.spef" "$slice_run/parasitics/FF.spef" skew_zero_limits \
+  -level_offset_limit 0 -top_deviation_limit 0 -slice_deviation_limit 0 -skew_limit 0
+
+# The west agents are renamed in the top's netlist and SPEF alike, so both
+# read cleanly and the group is empty.
+sed 's/u_agent\([0-3]\)\./u_agentw\1./g' "$top_run/layout/final.v" > "$work/no_west.v"
+sed 's/u_agent\([0-3]\)\./u_agentw\1./g' "$top_run/parasitics/FF.spef" > "$work/no_west.spef"
+grep -q 'u_agentw0\.' "$work/no_west.v" || wrong "the top's netlist has no u_agent0 to rename"
+expect_fail skew_no_west_agents 'no west agents found on core_clk' \
+  scripts/flat_timing.tcl -corner fast -mode func -sdc constraints/stress_engine/func.sdc \
+    -top_netlist "$work/no_west.v" -slice_netlist "$slice_run/layout/final.v" \
+    -top_spef "$work/no_west.spef" -slice_spef "$slice_run/parasitics/FF.spef" \
+    -report "$work/no_west.rpt" -summary "$work/no_west.md"
+fi
 
 # ----------------------------------------------------------------------------
 # IR sum: a hot spot in the top's ground, unreadable and missing files
 # ----------------------------------------------------------------------------
 ir() { python3 scripts/ir_sum.py --slice "$1" --top "$2" --supply "$supply" --summary "$work/$3.md"; }
+
+if wanted ir; then
 
 expect_row ir_good "$work/ir_good.md" '^\| VSS \| .* \| pass \| ' ir "$slice_run" "$top_run" ir_good
 
@@ -174,6 +236,7 @@ report["checks"]["ir"]["status"] = "error"
 json.dump(report, open(sys.argv[1], "w"))
 EOF
 expect_fail ir_not_run 'did not run' ir "$slice_run" "$work/ir_error" ir_not_run
+fi
 
 # ----------------------------------------------------------------------------
 # Level statistics: SLVT swap, a lost register file, broken databases
@@ -181,6 +244,8 @@ expect_fail ir_not_run 'did not run' ir "$slice_run" "$work/ir_error" ir_not_run
 stats() {
   openroad -python -no_splash -exit scripts/level_stats.py --slice "$1" --top "$2" --summary "$work/$3.md"
 }
+
+if wanted stats; then
 
 expect_row stats_good "$work/stats_good.md" '^\| stress_engine \| .* \| pass \| ' \
   stats "$slice_db" "$top_db" stats_good
@@ -223,10 +288,13 @@ expect_fail stats_lost_macro 'fakeregfile_128x64, not 32' stats "$work/lost_macr
 head -c 100000 "$top_db" > "$work/truncated.odb"
 expect_fail stats_truncated '' stats "$slice_db" "$work/truncated.odb" stats_truncated
 expect_fail stats_missing 'is missing' stats "$work/none.odb" "$top_db" stats_missing
+fi
 
 echo
 if ((status)); then
-  echo "own_checks_bad: FAIL"
+  echo "own_checks_bad: FAIL${skipped:+ (not run:$skipped)}"
+elif [[ -n $skipped ]]; then
+  echo "own_checks_bad: PASS on $sections only, not run:$skipped"
 else
   echo "own_checks_bad: PASS"
 fi

@@ -104,7 +104,7 @@ which has a test that shows it failing on a damaged input:
 |---|---|---|
 | `scripts/scan_shift.py` | Patterns shifted through every scan chain of both levels at gate level | `tests/scan_shift_bad.sh` |
 | `scripts/xprop_sim.sh` | Four-state Icarus run, no control output unknown after reset | `tests/xprop_bad.sh` |
-| `scripts/flat_timing.tcl` | Flat setup and hold across both levels in sta, both corners and modes, and clock skew across the hierarchy (at most 100 ps) | `tests/own_checks_bad.sh` |
+| `scripts/flat_timing.tcl` | Flat setup and hold across both levels in sta, both corners and modes, and the clock skew budget (on `core_clk` the level means within 10 ps, top flops within 40 ps and slice flops within 35 ps of their level's mean, on both clocks at most 100 ps over both levels, register files reported apart) | `tests/own_checks_bad.sh` |
 | `scripts/ir_sum.py` | Static drop of slice and top added per rail (at most 3%) | `tests/own_checks_bad.sh` |
 | `scripts/level_stats.py` | SLVT share (at most 25% a level), utilization, total placed cells and macros | `tests/own_checks_bad.sh` |
 
