@@ -17,16 +17,29 @@ if [[ ! -f $good ]]; then
   exit 1
 fi
 
-# The good database must pass, or the damaged ones prove nothing.
-if ! check "$good" "$work/good.log"; then
-  echo "FAIL: the good database fails the check, see $work/good.log"
+# The good database must pass, or the damaged ones prove nothing. A rule
+# that it fails fails this test, and the cases on that rule are not run.
+status=0
+check "$good" "$work/good.log"
+code=$?
+good_failed=$(sed -n 's/^check \([a-z_0-9]*\): FAIL.*/\1/p' "$work/good.log")
+if ((code == 0)); then
+  echo "good database: passes"
+elif [[ -z $good_failed ]] || ! grep -q '^floorplan check failed:' "$work/good.log"; then
+  echo "FAIL: the good database does not run through the check, see $work/good.log"
   exit 1
+else
+  echo "FAIL: the good database fails on" $good_failed", see $work/good.log"
+  status=1
 fi
-echo "good database: passes"
 
 # Each damaged copy must fail, on the rule that its damage breaks.
-status=0
 while read -r case rule; do
+  if grep -qx "$rule" <<< "$good_failed"; then
+    echo "FAIL: $case not run, because the good database fails on $rule"
+    status=1
+    continue
+  fi
   if ! openroad -python -exit tests/floorplan_bad_inputs.py --case "$case" \
          --in "$good" --out "$work/$case.odb" > "$work/$case.make.log" 2>&1; then
     echo "FAIL: $case could not be made, see $work/$case.make.log"
