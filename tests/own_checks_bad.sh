@@ -121,18 +121,26 @@ fi
 # ----------------------------------------------------------------------------
 # Flat skew: slow slice clock pins, zero limits, no west agents
 # ----------------------------------------------------------------------------
-# Each resistor on one slice's clock pin in the top's SPEF is made 2000
-# times larger, as a broken via there would. A name map, if any, is followed.
+# Each resistor on one slice's clock pin in the top's SPEF is raised to
+# 100 kohm, as an open via there would be. A fixed value is used because
+# the pin's own segment can be a few ohms, and a name map, if any, is
+# followed.
 slow_pin() {
   python3 - "$@" <<'EOF'
 import re, sys
 good, bad, instance, pin = sys.argv[1:]
 lines = open(good).read().split("\n")
 names = {instance}
+ohms = None
 for line in lines:
     found = re.match(r"^(\*\d+)\s+(\S+)$", line)
     if found and found.group(2) == instance:
         names.add(found.group(1))
+    found = re.match(r"^\*R_UNIT\s+(\S+)\s+(OHM|KOHM|MOHM)$", line)
+    if found:
+        ohms = float(found.group(1)) * {"OHM": 1, "KOHM": 1e3, "MOHM": 1e6}[found.group(2)]
+if ohms is None:
+    sys.exit("the SPEF has no *R_UNIT")
 targets = {f"{name}:{pin}" for name in names}
 section, changed = None, 0
 for number, line in enumerate(lines):
@@ -141,7 +149,7 @@ for number, line in enumerate(lines):
         continue
     fields = line.split()
     if section == "*RES" and len(fields) == 4 and (fields[1] in targets or fields[2] in targets):
-        fields[3] = repr(float(fields[3]) * 2000)
+        fields[3] = repr(1e5 / ohms)
         lines[number] = " ".join(fields)
         changed += 1
 open(bad, "w").write("\n".join(lines))
