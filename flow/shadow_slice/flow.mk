@@ -173,18 +173,18 @@ SLICE_VIEW_SOURCE ?= $(SLICE_BUILD)/final.odb
 
 .PHONY: slice-views
 slice-views: $(if $(findstring 07_place,$(SLICE_VIEW_SOURCE)),slice-place,slice-final)
-	$(SLICE_ENV) $(SLICE_STAGE) --name views_ss --out $(SLICE_BUILD)/shadow_slice_ss.lib --out $(SLICE_BUILD)/shadow_slice.lef \
+	$(SLICE_ENV) $(SLICE_STAGE) --name views_ss --out $(SLICE_BUILD)/shadow_slice_ss.lib --out $(SLICE_BUILD)/shadow_slice_ss.clock --out $(SLICE_BUILD)/shadow_slice.lef \
 	  --in flow/shadow_slice/views.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) --after $(SLICE_VIEW_SOURCE) \
 	  --env STD_VTS MACRO_LIBS --log $(SLICE_LOGS)/views_ss.log --quiet \
-	  -- env IN_DB=$(SLICE_VIEW_SOURCE) SDC=$(SLICE_FUNC_SDC) CORNER=SS LIB_OUT=$(SLICE_BUILD)/shadow_slice_ss.lib \
+	  -- env IN_DB=$(SLICE_VIEW_SOURCE) SDC=$(SLICE_FUNC_SDC) CORNER=SS LIB_OUT=$(SLICE_BUILD)/shadow_slice_ss.lib CLOCK_OUT=$(SLICE_BUILD)/shadow_slice_ss.clock \
 	  LEF_OUT=$(SLICE_BUILD)/shadow_slice.lef openroad -no_init -exit flow/shadow_slice/views.tcl
-	$(SLICE_ENV) $(SLICE_STAGE) --name views_ff --out $(SLICE_BUILD)/shadow_slice_ff.lib \
+	$(SLICE_ENV) $(SLICE_STAGE) --name views_ff --out $(SLICE_BUILD)/shadow_slice_ff.lib --out $(SLICE_BUILD)/shadow_slice_ff.clock \
 	  --in flow/shadow_slice/views.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) --after $(SLICE_VIEW_SOURCE) \
 	  --env STD_VTS MACRO_LIBS --log $(SLICE_LOGS)/views_ff.log --quiet \
-	  -- env IN_DB=$(SLICE_VIEW_SOURCE) SDC=$(SLICE_FUNC_SDC) CORNER=FF LIB_OUT=$(SLICE_BUILD)/shadow_slice_ff.lib \
+	  -- env IN_DB=$(SLICE_VIEW_SOURCE) SDC=$(SLICE_FUNC_SDC) CORNER=FF LIB_OUT=$(SLICE_BUILD)/shadow_slice_ff.lib CLOCK_OUT=$(SLICE_BUILD)/shadow_slice_ff.clock \
 	  openroad -no_init -exit flow/shadow_slice/views.tcl
-	$(SLICE_ENV) $(SLICE_STAGE) --name views_tt --out $(SLICE_BUILD)/shadow_slice_tt.lib \
+	$(SLICE_ENV) $(SLICE_STAGE) --name views_tt --out $(SLICE_BUILD)/shadow_slice_tt.lib --out $(SLICE_BUILD)/shadow_slice_tt.clock \
 	  --in flow/shadow_slice/views.tcl $(SLICE_COMMON) $(SLICE_FUNC_SDC) --after $(SLICE_VIEW_SOURCE) \
 	  --env STD_VTS MACRO_LIBS --log $(SLICE_LOGS)/views_tt.log --quiet \
-	  -- env IN_DB=$(SLICE_VIEW_SOURCE) SDC=$(SLICE_FUNC_SDC) CORNER=TT LIB_OUT=$(SLICE_BUILD)/shadow_slice_tt.lib \
+	  -- env IN_DB=$(SLICE_VIEW_SOURCE) SDC=$(SLICE_FUNC_SDC) CORNER=TT LIB_OUT=$(SLICE_BUILD)/shadow_slice_tt.lib CLOCK_OUT=$(SLICE_BUILD)/shadow_slice_tt.clock \
 	  openroad -no_init -exit flow/shadow_slice/views.tcl

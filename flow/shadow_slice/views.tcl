@@ -32,6 +32,16 @@ if {$routed} {
 
 write_timing_model -library_name shadow_slice_$corner -cell_name shadow_slice $env(LIB_OUT)
 
+# Mean flop latency
+# The timing model gives only the earliest and latest clock tree paths, and
+# the top's clock tree balances its own registers against the mean of the
+# slice's flops, register files excluded.
+set latency [open $env(CLOCK_OUT) w]
+foreach clock {core_clk ring_clk} {
+  puts $latency [format "%-10s %8.3f" $clock [mean_clock_arrival $clock]]
+}
+close $latency
+
 if {[info exists env(LEF_OUT)]} {
   write_abstract_lef -bloat_occupied_layers $env(LEF_OUT)
 }
