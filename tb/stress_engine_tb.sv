@@ -820,6 +820,7 @@ module stress_engine_tb;
     age_burst();
     misfit_partition();
     age_flood();
+    age_upper_entries();
   endtask
 
   // --------------------------------------------------------------------------
@@ -961,9 +962,13 @@ module stress_engine_tb;
   task automatic age_flood();
     logic [39:0] line;
     logic [31:0] counted, value;
-    int k, waited;
+    int k, waited, window_lo, window_hi;
     write_reg(TOP_NODE, REG_AGENT_CONTROL + 8'(4 * 4), 32'd0);
     write_agent(2, 1'b1, 255, 0, 8'h00, MIX_RD);
+
+    // The read is issued as the engine arms, and the flood must be queued
+    // before the window opens, so the limit covers the arming access
+    write_reg(TOP_NODE, REG_AGE_LIMIT, 32'd20);
     fabric.drop_next[2] = 1000;
     read_reg(0, REG_ERRORS + 8'd3, counted);
     arm();
@@ -974,16 +979,19 @@ module stress_engine_tb;
       waited++;
     end
     if (!model.transactions[2][0].valid) fail("age flood: agent 2 issued no read");
+    window_lo = model.transactions[2][0].expiry_lo;
+    window_hi = model.transactions[2][0].expiry_hi;
+    if (model.cycle > window_lo - 40) fail("bench: age flood would start after the expiry window opens");
 
     // Two streams keep the slice busy in every cycle of the expiry window
-    while (model.cycle < model.transactions[2][0].expiry_lo - 40) cycles(1);
+    while (model.cycle < window_lo - 40) cycles(1);
     line = line_at(0, 0);
     k    = fabric.home_stream(line);
-    for (int i = 0; i < 220; i++) begin
+    for (int i = 0; i < 300; i++) begin
       send(k, CMP_RD, 50, line, 1'b1, {3'd7, 3'd0}, 16'd0, 0);
       send((k + 1) % 4, CMP_RD, 51, line, 1'b1, {3'd7, 3'd0}, 16'd0, 0);
     end
-    while (model.cycle < model.transactions[2][0].expiry_hi + 8) cycles(1);
+    while (model.cycle < window_hi + 8) cycles(1);
     read_reg(0, REG_ERRORS + 8'd3, value);
     if (fabric.streams[k].size() == 0 || fabric.streams[(k + 1) % 4].size() == 0)
       fail("bench: age flood ended before the read");
@@ -992,6 +1000,37 @@ module stress_engine_tb;
 
     wait_quiet(40);
     fabric.drop_next[2] = 0;
+    drain();
+  endtask
+
+  // The first expiry of slice 1 is the fifth entry of agent 5's partition,
+  // and that of slice 5 the sixth entry of agent 6's, with every entry below
+  // it completed late. Each capture must carry the tag of its own entry, and
+  // the register check at the end of the run reads both.
+  task automatic age_upper_entries();
+    int waited;
+    write_reg(1, REG_CONTROL, 32'd1);
+    write_reg(5, REG_CONTROL, 32'd1);
+    write_reg(TOP_NODE, REG_AGE_LIMIT, 32'd32);
+
+    // Agent 5 draws slices 0 and 1 with a gap that lets each flit to slice 0
+    // complete first, so its flits to slice 1 take slots 0 to 4 in order.
+    // Agent 6 keeps its draws of slices 0, 1, 4 and 5.
+    write_reg(TOP_NODE, REG_AGENT_CONTROL + 8'(4 * 5), {8'h00, 5'd0, 3'd1, 8'd40, 7'd0, 1'b1});
+    write_reg(TOP_NODE, REG_AGENT_CONTROL + 8'(4 * 6), {8'h00, 5'd0, 3'd5, 8'd2, 7'd0, 1'b1});
+    fabric.set_target(5, 1, 450, 0, 4);
+    fabric.set_target(6, 5, 450, 0, 5);
+    arm();
+
+    waited = 0;
+    while ((model.counts[1][COUNT_ERRORS + 3] == 0 || model.counts[5][COUNT_ERRORS + 3] == 0) && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.counts[1][COUNT_ERRORS + 3] == 0 || model.counts[5][COUNT_ERRORS + 3] == 0)
+      fail("bench: no entry of slice 1 or 5 reached the age limit");
+    cycles(60);
+    clear_targets();
     drain();
   endtask
 
@@ -1682,6 +1721,66 @@ module stress_engine_tb;
     close_overtake(line, ownership.token);
     fabric.capture_agent[WRITER] = 1'b0;
     fabric.capture_agent[TAKER]  = 1'b0;
+    taken_partitions();
+  endtask
+
+  // Phase 4: the writer, agent 4 and the taker each fill their partition of
+  // slice 7 with writes that are never answered. A snoop then takes each
+  // write's data, another tile's write replaces it, and the taken write
+  // completes. The replacing write must still be read.
+  localparam int REPLACER_TILE = 49;
+
+  task automatic taken_partitions();
+    int agents [3] = '{WRITER, 4, TAKER};
+    logic [39:0] line;
+    logic [15:0] replacing;
+    int k, full, waited;
+    line      = line_at(7, 0);
+    k         = fabric.home_stream(line);
+    replacing = 16'h1F00;
+    write_reg(TOP_NODE, REG_AGENT_CONTROL + 8'(4 * WRITER), {8'h00, 5'd0, 3'd7, 8'd2, 7'd0, 1'b1});
+    write_reg(TOP_NODE, REG_AGENT_CONTROL + 8'(4 * TAKER), {8'h00, 5'd0, 3'd7, 8'd2, 7'd0, 1'b1});
+    write_agent(4, 1'b1, 2, 7, 8'h00, MIX_WB);
+    foreach (agents[i]) fabric.set_target(agents[i], 7, 0, 0, 0);
+    arm();
+
+    full   = 0;
+    waited = 0;
+    while (full < 3 && waited < 4000) begin
+      cycles(1);
+      waited++;
+      full = 0;
+      foreach (agents[i]) if (model.agent_slice_count(agents[i], 7, model.cycle) == PARTITION) full++;
+    end
+    if (full < 3) fail("bench: the three partitions of slice 7 never filled");
+
+    // Draining stops new flits, and the fabric answers those to other slices
+    write_status(TOP_NODE, REG_RUN_CONTROL, 32'd0, STATUS_DONE);
+    model.classes_mark = '0;
+    foreach (agents[i]) begin
+      int a = agents[i];
+      for (int slot = 0; slot < 8; slot++) begin
+        logic [15:0] token;
+        if (!model.transactions[a][slot].valid || model.transactions[a][slot].slice != 7) continue;
+        if (model.transactions[a][slot].row != 0) fail("bench: a write to slice 7 is not on row 0");
+        token = model.transactions[a][slot].token;
+        replacing++;
+        send(k, SNOOP_INV, 8 * a, line, 1'b0, 6'd0, token, 0);
+        send(k, SNOOP_INV, READER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+        send(k, GRANT_E, REPLACER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+        send(k, CMP_WR, REPLACER_TILE, line, 1'b0, 6'd0, replacing, 0);
+        send(k, CMP_WR, 8 * a, line, 1'b1, {3'(a), 3'(slot)}, token, 0);
+        send(k, SNOOP_DOWN, REPLACER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+        send(k, GRANT_S, READER_TILE, line, 1'b0, 6'd0, 16'd0, 0);
+        send(k, CMP_RD, READER_TILE, line, 1'b0, 6'd0, replacing, 0);
+      end
+    end
+    wait_idle(4000);
+    wait_quiet(40);
+    expect_classes("reads of the writes that replaced taken writes", 5'b00000);
+    if (replacing != 16'h1F00 + 3 * PARTITION) fail("bench: not every entry of the three partitions was taken");
+    clear_targets();
+    fabric.forget_line(line);
   endtask
 
   // --------------------------------------------------------------------------
