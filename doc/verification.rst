@@ -78,7 +78,11 @@ Run                                     Checks
                                         the taker's writes must fail while its taken entry is still
                                         in flight, and so must reads of the freed overtaken token
                                         and of a token never written. A new writeback in the freed
-                                        entry commits again
+                                        entry commits again. Last, three agents fill their
+                                        partitions of slice 7 with writes that are never answered.
+                                        A snoop takes each write's data, another tile's write
+                                        replaces it and the taken write completes, after which the
+                                        replacing write must be read
 ``imbalance``                           One busy slice at one event a cycle, and two slices
 ``errors``                              Each error class, one record in four classes, a wrong write
                                         token, age expiry of FL and RFO. Ageing of full partitions
@@ -89,7 +93,10 @@ Run                                     Checks
                                         write completion for each lost flush of a full partition
                                         in slice 0 stays unmatched. A lost read in slice 0 must
                                         expire while unmatched reads of another agent with its
-                                        slot, row and kind reach the slice in every cycle
+                                        slot, row and kind reach the slice in every cycle. The
+                                        first expiry of slices 1 and 5 falls on the fifth and the
+                                        sixth entry of a partition whose lower entries have
+                                        completed, and each capture must carry that entry's tag
 ``ring_control,drain_restart``          Reset values, refusals in the drain after power-up, status
                                         0, 1 and 3, forwarding latency, a busy node, refusals while
                                         armed, both drain exits, a second write of 0 while
@@ -140,13 +147,13 @@ Most of the simulated time goes to ring accesses and to the drains of 4,095
 cycles that follow every core reset, whose length the datasheet fixes. An
 access takes 26 `ring_clk` cycles (234 `core_clk` cycles), and a request
 that directly follows a response is sent at the first edge the ring
-allows. The cycles and times of the runs are listed below for the bench of
-commit 85e82b6 and for the current bench. Each time is the shortest of four
+allows. The cycles and times of the runs are listed below for the benches
+of commits 85e82b6 and 4d2ad61. Each time is the shortest of four
 simulations, run one at a time and alternating between the two benches.
 
 ======================================  ========  ========  ========  ========
 Run                                     Cycles,   Cycles,   Seconds,  Seconds,
-                                        85e82b6   current   85e82b6   current
+                                        85e82b6   4d2ad61   85e82b6   4d2ad61
 ======================================  ========  ========  ========  ========
 ``workload``                            30,912    27,422    1.89      1.72
 ``uniform``                             22,413    19,239    1.29      1.11
@@ -165,7 +172,24 @@ Total                                   619,437   498,600   38.64     30.46
 
 Sign-off adds the wall-clock times of the runs, which move with the load of
 the machine by more than a tenth. Scaled from the 46.8 s that sign-off gave
-for the bench of commit 85e82b6, the current bench takes about 37 s.
+for the bench of commit 85e82b6, the bench of commit 4d2ad61 takes about
+37 s.
+
+Later benches add cycles to two runs only, as listed below. Their times
+were not measured one at a time against another bench.
+
+======================================  ========  ========  ========
+Run                                     Cycles,   Cycles,   Cycles,
+                                        4d2ad61   757c8f8   dc9609f
+======================================  ========  ========  ========
+``crossing,overtaken_writeback``        39,086    39,086    41,064
+``errors``                              59,743    67,314    71,685
+Total of the twelve runs                498,600   506,171   512,520
+======================================  ========  ========  ========
+
+In the sign-off runs of the bench of commit dc9609f the twelve runs took
+31.7 s at the slice and 35.1 s at the top. The CI runs of the bench of
+commit 757c8f8 took 40.0 s and 37.6 s, under another load of the machine.
 
 3 Figures
 =========
@@ -264,11 +288,10 @@ The cases listed below are not tested yet.
 * The router's choice in each cycle. It is checked through the trigger
   latency of uncontended records, throughput and stream shares only, so a
   record that waits one cycle too long under contention goes unseen.
-* The cycle of each expiry. A completion of another agent with the same
-  slot, row and kind that delays an expiry by one cycle goes unseen. The
-  step of ``errors`` that floods the slice with such completions around an
-  expiry does not catch a copy of the RTL whose expiry match ignores the
-  agent, so the cycle in which they meet is not yet known.
+* The cycle of each expiry. A single completion of another agent with the
+  same slot, row and kind that delays an expiry by one cycle goes unseen.
+  Only a flood of such completions, which holds the expiry back beyond its
+  window, is caught.
 * A core reset shorter than the ring node's handshake during an access,
   because the datasheet does not say when an access begins.
 * The slices' ``armed`` input in the drain after a core reset. No record can
@@ -277,28 +300,63 @@ The cases listed below are not tested yet.
 * The taken mark of a writeback whose completion directly follows its
   snoop, because the snoop has committed the same token that an unmarked
   completion would commit.
+* The taken mark of every entry. Each entry of three partitions of slice 7
+  (agents 2, 4 and 5) is taken in a directed phase, and the other
+  partitions are taken only at random in ``crossing``.
 
 6.1 Surviving mutants
 ---------------------
 
-The mutation checks of both levels pass on the RTL of commit bdcbbdd
-and the bench of commit 757c8f8 (slice 27 of 30 and 17 of 20, top 26 of
-30 and 18 of 20, in runs of the CI checks). The slice's survivor 21, an
-entry's write mark stuck at 1, is caught since that bench. Survivors that the bench could reach but does not catch yet are
-listed below. Each needs a better test.
+The mutation checks of both levels pass on the RTL of commit bdcbbdd and
+the bench of commit dc9609f. The mutants caught are listed below for that
+bench, from sign-off runs of the lock, design, bench, coverage and mutants
+checks, and for the bench of commit 757c8f8, from runs of the CI checks.
 
-* The expiry's own-record match (``expired_hit`` in ``inflight_table.sv``)
-  with its agent, slot or kind term stuck or inverted (slice survivors
-  29, 95, 101, and top survivors 94 and 100). A completion must meet the
-  expiry of its own entry, or of another entry with some fields equal, in
-  the exact cycle of the expiry.
-* A slot bit of one partition's expiry select (top survivors 0 and 27),
-  visible in the capture of an age error in that slice.
-* The taken mark of one entry (top survivor 31), which needs a snoop that
-  takes that entry's writeback.
+=============  ==========  ==========  ==========  ==========
+Level          All drawn,  All drawn,  Control,    Control,
+               757c8f8     dc9609f     757c8f8     dc9609f
+=============  ==========  ==========  ==========  ==========
+shadow_slice   27 of 30    28 of 30    17 of 20    19 of 20
+stress_engine  26 of 30    30 of 30    18 of 20    18 of 20
+=============  ==========  ==========  ==========  ==========
 
-The mutants listed below survive and cannot be caught by the bench, for
-the reasons given.
+The survivors of the bench of commit 757c8f8 that the new tests catch are
+listed below. Each fails its run in the mutants check, whose log for the
+mutant gives the failure. All but top survivor 17 were first run alone, on
+a build of the bench over the mutated netlist with that mutant selected.
+
+================================  ============================================
+Mutant                            Test and failure
+================================  ============================================
+Slice 29, 95 and 101: the         ``errors``, age flood. The flood began after
+expiry's own-record match with    the lost read had expired, because the read
+its agent, slot or completion     is issued as the engine arms. AGE_LIMIT is
+term stuck at 1 or inverted       now 20 during the flood, and the bench fails
+                                  if the flood would start late. Each copy
+                                  holds the age error back past the window
+Top 0: bit 1 of a slot in the     ``errors``, first expiry of slice 1 at the
+expiry select of agent 5's        fifth entry of agent 5's partition. The
+partition, slice 1, stuck at 1    capture reads slot 6 for slot 4
+Top 27: the slot select of entry  ``errors``, first expiry of slice 5 at the
+40 in slice 5 always taken        sixth entry of agent 6's partition. The
+                                  capture reads slot 5, held by entry 40,
+                                  for slot 2
+Top 31: the taken mark of entry   ``crossing,overtaken_writeback``, phase 4.
+29 in slice 7 never set           The taken write's completion commits its
+                                  old token, and the read of the replacing
+                                  write raises ``err_trigger``
+Top 17: bit 5 of the AGE_LIMIT    ``errors``, first expiry of slice 1. Slice 1
+that slice 1 loads inverted       sees an AGE_LIMIT of 0 for 32, ages nothing
+                                  and captures no error
+================================  ============================================
+
+Top survivor 17 was listed as unreachable for the bench of commit 757c8f8,
+on the reading that it changed only the reset value of the slice's copy.
+The inverted bit is in the value that the copy loads outside reset, so the
+slice ages at the wrong limit whenever bit 5 of AGE_LIMIT matters.
+
+No survivor that the bench could reach is left. The mutants listed below
+survive and cannot be caught by the bench, for the reasons given.
 
 =========================================  ==================================================
 Mutant                                     Reason
@@ -314,13 +372,20 @@ reset (``row_state.sv``, line 20)          the slices take the reset and stays l
                                            next arming, which clears every row again. Records
                                            while it is low are dropped without a check, so no
                                            output changes
-Reset value of bit 5 of the slice's        The register loads AGE_LIMIT at every edge after
-AGE_LIMIT copy inverted                    the reset, and the table ages nothing until the
-(``shadow_slice.sv``, line 116)            next arming, because ``armed`` stays low in the
-                                           drain that follows a core reset
 Bit 29 of ERRORS class 1 stuck at 0        The bit is first set after 2^29 errors, about
 (``slice_counters.sv``, line 37)           600 ms of ``core_clk`` at one error a cycle, while
                                            the whole bench simulates about 0.6 ms
+Expiry's own-record match stuck at 0,      The change shows only when the entry's own
+in survivor 100 through its kind term      completion is in S1 in the cycle in which its
+(top survivors 94 and 100,                 expiry fires. The entry then raises its age error
+``inflight_table.sv``, lines 326 and       and is freed by the completion. At the ports this
+322, in slices 2 and 6)                    is what a design shows whose expiry comes one
+                                           cycle earlier and whose age error reaches the
+                                           trigger one cycle later, with the completion
+                                           arriving after the expiry. The datasheet fixes
+                                           neither the cycle of an expiry nor the latency of
+                                           an age error, so no sequence of records and
+                                           register reads tells the two apart
 =========================================  ==================================================
 
 7 Scan shift and unknown states

@@ -56,7 +56,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Routing layers | slice M1 to M6, top M7, power M8 and M9 | flow settings, held by the floorplan check | S05, T02 |
 | Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.64% (sign-off); the top's analysis does not run yet | S08, T05, pending |
 | SLVT share | at most 25% at each level | slice 0%, top 9.6% of cells (8.8% of area) | S06, T05 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 27 and 17, top 26 and 18; open survivors listed in verification.rst | CI checks of 757c8f8 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 28 and 19, top 30 and 18; the five survivors are listed in verification.rst as out of the bench's reach | sign-off checks of bench dc9609f |
 | DRC, LVS, antennas | no errors | slice: no DRC marker beyond a stock block, lvs passes as a trace of metal to the cells' pins (the kit has no device deck); top: lvs finds 1,216 n-wells without a tap inside the slices, which have a tap master other than the top's (the top now places the slice's, not yet rerun); the kit has no antenna rules | S06, T05, pending |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (27 checks) on the current RTL | S08 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed (routing and DRC among them); fails structure (since listed under `[[allow]]`), grid, lvs, electrical, parasitics, clocks, slack; power and ir do not run | T05, pending |
