@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl: top clock trees balanced against the slices
+# cts.tcl: designed clock trunks, column taps and leaf trees
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
@@ -11,159 +11,580 @@ set_dont_use [get_lib_cells $env(DONT_USE)]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Slices off the register trees
-# ----------------------------------------------------------------------------
-# The slices' views give the register files' early branch as the minimum
-# clock tree path, and the builder balanced the slice pins to it, so the
-# slices' registers came out hundreds of ps before the top's. The slice
-# pins are taken off here and get a tree of their own below.
 set block [ord::get_db_block]
-set slices {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "shadow_slice"} { lappend slices $inst }
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Tree parameters
+# ----------------------------------------------------------------------------
+set root_cell        BUFx16f_ASAP7_75t_L
+set trunk_cell       BUFx12f_ASAP7_75t_L
+set tap_cell         BUFx16f_ASAP7_75t_L
+set band_cell        BUFx12f_ASAP7_75t_L
+set leaf_cell        BUFx4_ASAP7_75t_L
+set delay_cells      {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
+set delay_cell       BUFx4_ASAP7_75t_R
+set leaf_sinks       20
+set leaf_span        30.0
+set trunk_segment    42.0
+set band_loads       16
+set gate_sinks       32
+set small_gate_cell  ICGx4
+set large_gate_cell  ICGx5
+set trunk_y          15.0
+set north_split      65.0
+set delay_pitch      1.512
+set balance_window   6.0
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+proc location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
-foreach inst $slices {
-  foreach clock {core_clk ring_clk} { [$inst findITerm $clock] disconnect }
+
+proc centroid {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
 }
 
-# ----------------------------------------------------------------------------
-# Register trees
-# ----------------------------------------------------------------------------
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
-
-# ----------------------------------------------------------------------------
-# Slice trees
-# ----------------------------------------------------------------------------
-# Each clock reaches the eight slice pins through a binary tree of BUFx12f
-# in the south band, one buffer at the centre of the row, of each half and
-# of each quarter, so that every slice pin sees the same wire and cells.
-# The ring clock's pin is on the west edge, so its tree is fed by repeaters
-# along the band.
-set dbu          [[ord::get_db_tech] getDbUnitsPerMicron]
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set branch_y     [expr {round(($south_band - 2.0) * $dbu)}]
-
-proc clock_buffer_at {name input x y} {
-  global block clock_buffer
-  set inst [odb::dbInst_create $block $clock_buffer $name]
-  set net [odb::dbNet_create $block ${name}_out]
+# A clock buffer at (x, y) um, driven by the input net, with a new output net.
+proc clock_buffer {name master input x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} { error "cts: could not create $name of $master" }
+  set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
-  [$inst findITerm A] connect $input
+  if {$input ne "NULL"} { [$inst findITerm A] connect $input }
   [$inst findITerm Y] connect $net
-  $inst setLocation $x $y
+  $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus PLACED
   return $net
 }
 
-proc slice_tree {name input pins} {
-  global branch_y
-  set xs {}
-  foreach pin $pins { lappend xs [[$pin getBBox] xMin] }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set net [clock_buffer_at $name $input $x $branch_y]
-  if {[llength $pins] <= 2} {
-    foreach pin $pins { $pin connect $net }
-    return
+# Splits {item x y} entries at the median of their longer side until each
+# part holds at most limit entries and spans at most span um.
+proc clusters {entries limit span} {
+  set xs [lmap entry $entries { lindex $entry 1 }]
+  set ys [lmap entry $entries { lindex $entry 2 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] <= $limit && $width + $height <= $span || [llength $entries] < 2} {
+    return [list $entries]
   }
-  set half [expr {[llength $pins] / 2}]
-  slice_tree ${name}_0 $net [lrange $pins 0 [expr {$half - 1}]]
-  slice_tree ${name}_1 $net [lrange $pins $half end]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [clusters [lrange $sorted $half end] $limit $span]]
 }
 
-set sorted [lsort -command {apply {{a b} {
+# ----------------------------------------------------------------------------
+# Slices and sinks
+# ----------------------------------------------------------------------------
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "shadow_slice"} { lappend slices $inst }
+}
+set slices [lsort -command {apply {{a b} {
   expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
 }}} $slices]
-foreach clock {core_clk ring_clk} {
-  set pins {}
-  foreach inst $sorted { lappend pins [$inst findITerm $clock] }
-  set feed [[$block findBTerm $clock] getNet]
-  if {$clock eq "ring_clk"} {
-    set pin [lindex [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBoxes] 0]
-    set feed [clock_buffer_at slice_ring_clk_feed_0 $feed [expr {[$pin xMax] + 2 * $dbu}] [$pin yMin]]
-    set feed [clock_buffer_at slice_ring_clk_feed_1 $feed [expr {[$pin xMax] + 20 * $dbu}] $branch_y]
-    set feed [clock_buffer_at slice_ring_clk_feed_2 $feed [expr {round($die_width / 4 * $dbu)}] $branch_y]
+if {[llength $slices] != 8} { error "cts: expected 8 slices, found [llength $slices]" }
+
+proc slice_latency {file clock} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$clock\\s+(\\S+)\\s*$" $text -> value]} {
+    error "cts: no mean latency of $clock in $file"
   }
-  set root_net $feed
-  slice_tree slice_$clock $root_net $pins
+  return $value
 }
+
+# Every register and clock gate on the port net, the slices' pins apart.
+# A gate with many registers is a band-level load and gets leaves of its
+# own; a small one is a leaf itself.
+proc take_sinks {clock} {
+  set net [[$::block findBTerm $clock] getNet]
+  set flops {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend flops $iterm
+    }
+  }
+  return [list $flops $gates]
+}
+
+proc gate_sinks {gate} {
+  set sinks {}
+  foreach iterm [[[[$gate getInst] findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+
+# ----------------------------------------------------------------------------
+# Leaves and band drivers
+# ----------------------------------------------------------------------------
+# Registers are grouped into leaves of at most leaf_sinks within leaf_span,
+# each driven by one leaf buffer at its centre. Leaf buffers and small
+# clock gates of one band of a column are driven by band buffers, at most
+# band_loads each.
+proc leaves {prefix net flops} {
+  set entries [lmap iterm $flops { concat [list $iterm] [location $iterm] }]
+  set inputs {}
+  set index 0
+  foreach cluster [clusters $entries $::leaf_sinks $::leaf_span] {
+    set centre [centroid [lmap entry $cluster { lrange $entry 1 2 }]]
+    set leaf_net [clock_buffer ${prefix}_leaf_$index $::leaf_cell $net {*}$centre]
+    foreach entry $cluster { [lindex $entry 0] connect $leaf_net }
+    lappend inputs [concat [list [[$::block findInst ${prefix}_leaf_$index] findITerm A]] $centre]
+    incr index
+  }
+  return $inputs
+}
+
+proc band {prefix tap flops small_gates} {
+  set entries {}
+  if {[llength $flops]} { set entries [leaves $prefix NULL $flops] }
+  foreach gate $small_gates { lappend entries [concat [list $gate] [location $gate]] }
+  set inputs {}
+  set index 0
+  foreach cluster [clusters $entries $::band_loads 1e9] {
+    set centre [centroid [lmap entry $cluster { lrange $entry 1 2 }]]
+    set band_net [clock_buffer ${prefix}_band_$index $::band_cell $tap {*}$centre]
+    foreach entry $cluster { [lindex $entry 0] connect $band_net }
+    lappend inputs $centre
+    incr index
+  }
+  return $inputs
+}
+
+# Gates with more than gate_sinks registers hang on the tap beside the band
+# buffers, and their registers get leaves behind the gate. Every gate is
+# sized up and taken to LVT, because it stands in for a band or leaf
+# buffer. A
+# column's south band has two side buffers of its own between the tap and
+# its band buffers, which stand for the wire up to the north band.
+proc tap_loads {prefix tap flops gates {side_buffer 0}} {
+  if {![llength $flops] && ![llength $gates]} return
+  set small {}
+  set points {}
+  foreach gate $gates {
+    set sinks [gate_sinks $gate]
+    set inst [$gate getInst]
+    if {[llength $sinks] > $::gate_sinks} {
+      resize_gate $inst $::large_gate_cell
+      $gate connect $tap
+      set gated [[$inst findITerm GCLK] getNet]
+      foreach sink $sinks { $sink disconnect }
+      leaves ${prefix}_gate_[incr ::gate_index] $gated $sinks
+    } else {
+      resize_gate $inst $::small_gate_cell
+      lappend small $gate
+    }
+  }
+  if {![llength $flops] && ![llength $small]} return
+  if {$side_buffer} {
+    set side_net [clock_buffer ${prefix}_side_1 $::band_cell NULL 0 0]
+    lassign [centroid [band $prefix $side_net $flops $small]] x y
+    set side [$::block findInst ${prefix}_side_1]
+    $side setLocation [um $x] [um $y]
+    [$side findITerm A] connect [clock_buffer ${prefix}_side_0 $::band_cell $tap $x $y]
+  } else {
+    band $prefix $tap $flops $small
+  }
+}
+
+proc resize_gate {inst size} {
+  set name ${size}_ASAP7_75t_L
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "cts: no clock gate $name" }
+  $inst swapMaster $master
+}
+
+# ----------------------------------------------------------------------------
+# Trunks
+# ----------------------------------------------------------------------------
+# A binary trunk of matched buffers runs along the south band to one node
+# under each slice's clock pin. Every column node drives its slice pin and a
+# chain of delay buffers that ends in the column's tap, so the band
+# registers are clocked after the slice pins by about the slices' own
+# insertion delay. A centre node of the same depth, with its own chain,
+# serves the router and the trace port cluster.
+proc trunk {name input parent_x pins} {
+  set xs [lmap pin $pins { lindex [location $pin] 0 }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set segments [expr {max(1, round(abs($x - $parent_x) / $::trunk_segment))}]
+  set net $input
+  for {set segment 1} {$segment < $segments} {incr segment} {
+    set net [clock_buffer ${name}_repeater_$segment $::trunk_cell $net \
+      [expr {$parent_x + ($x - $parent_x) * $segment / $segments}] $::trunk_y]
+  }
+  set net [clock_buffer $name $::trunk_cell $net $x $::trunk_y]
+  if {[llength $pins] == 1} {
+    return [list $net]
+  }
+  set half [expr {[llength $pins] / 2}]
+  return [concat [trunk ${name}_0 $net $x [lrange $pins 0 [expr {$half - 1}]]] \
+                 [trunk ${name}_1 $net $x [lrange $pins $half end]]]
+}
+
+proc trunk_depth {name} {
+  set depth 0
+  set inst [$::block findInst $name]
+  while {$inst ne "NULL" && [string match *_trunk* [$inst getName]]} {
+    incr depth
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  return $depth
+}
+
+# A chain of delay stages from a column node to its tap, placed along the
+# band beside the node.
+proc chain {name input stages x} {
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set net [clock_buffer ${name}_delay_$stage $::delay_cell $net \
+      [expr {$x + $stage * $::delay_pitch}] [expr {$::trunk_y - 1.08}]]
+  }
+  return [clock_buffer ${name}_tap $::tap_cell $net [expr {$x + ($stages + 1) * $::delay_pitch}] \
+    [expr {$::trunk_y - 1.08}]]
+}
+
+proc chain_stages {name} {
+  set count 0
+  while {[$::block findInst ${name}_delay_[expr {$count + 1}]] ne "NULL"} { incr count }
+  return $count
+}
+
+# Adds or removes the last delay stage of a chain ahead of its tap. A
+# centre chain without stages is moved up its trunk instead, one buffer at
+# a time. Returns 0 where no change is possible.
+proc change_chain {name step} {
+  set tap [$::block findInst ${name}_tap]
+  set stages [chain_stages $name]
+  if {$step > 0 && [regexp {^(.*)_centre$} $name -> clock] && [centre_lift $clock] > 0} {
+    set last [$::block findInst ${clock}_trunk_centre_[expr {[centre_depth $clock] - 1}]]
+    set output [[$last findITerm Y] getNet]
+    set box [$last getBBox]
+    set level [centre_depth $clock]
+    set x [expr {$::die_width / 2.0 + ($level % 2 ? -1 : 1) * $::trunk_segment / 2.0}]
+    set loads [input_iterms $output]
+    set net [clock_buffer ${clock}_trunk_centre_$level $::trunk_cell $output $x [expr {$::trunk_y + 2.16}]]
+    foreach iterm $loads { $iterm disconnect; $iterm connect $net }
+    incr ::centre_lifted($clock) -1
+    return 1
+  }
+  if {$step > 0} {
+    set input [[$tap findITerm A] getNet]
+    set box [$tap getBBox]
+    [$tap findITerm A] disconnect
+    set net [clock_buffer ${name}_delay_[expr {$stages + 1}] $::delay_cell $input \
+      [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+    [$tap findITerm A] connect $net
+    return 1
+  }
+  if {$stages > 0} {
+    set last [$::block findInst ${name}_delay_$stages]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    [$tap findITerm A] disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    [$tap findITerm A] connect $input
+    return 1
+  }
+  if {[regexp {^(.*)_centre$} $name -> clock] && [centre_depth $clock] > 1} {
+    set last [$::block findInst ${clock}_trunk_centre_[expr {[centre_depth $clock] - 1}]]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    set loads [input_iterms $output]
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    foreach iterm $loads { $iterm connect $input }
+    incr ::centre_lifted($clock)
+    return 1
+  }
+  return 0
+}
+
+proc input_iterms {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend found $iterm }
+  }
+  return $found
+}
+
+proc centre_depth {clock} {
+  set depth 0
+  while {[$::block findInst ${clock}_trunk_centre_$depth] ne "NULL"} { incr depth }
+  return $depth
+}
+
+proc centre_lift {clock} {
+  return [expr {[info exists ::centre_lifted($clock)] ? $::centre_lifted($clock) : 0}]
+}
+
+proc build_clock {clock stages centre_stages} {
+  global block slices dbu trunk_y north_split die_width
+  lassign [take_sinks $clock] flops gates
+  set pins [lmap inst $slices { $inst findITerm $clock }]
+  set xs [lmap pin $pins { lindex [location $pin] 0 }]
+
+  # Root at the port; the ring clock's west pin is brought to the band
+  set port_net [[$block findBTerm $clock] getNet]
+  set box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$port_x < 10.0} {
+    set feed [clock_buffer ${clock}_feed_0 $::trunk_cell $port_net 3.0 $port_y]
+    set feed [clock_buffer ${clock}_feed_1 $::trunk_cell $feed 20.0 $trunk_y]
+    set feed [clock_buffer ${clock}_feed_2 $::trunk_cell $feed [expr {$die_width / 4.0}] $trunk_y]
+    set root [clock_buffer ${clock}_root $::root_cell $feed [expr {$die_width / 2.0}] $trunk_y]
+  } else {
+    set root [clock_buffer ${clock}_root $::root_cell $port_net $port_x 3.0]
+  }
+
+  # Column nodes under the slice pins, and the centre node
+  # The centre node has as many trunk buffers as a column node, and runs
+  # to and fro along the band with about the same wire.
+  set columns [trunk ${clock}_trunk $root [expr {$die_width / 2.0}] $pins]
+  foreach column $columns pin $pins { $pin connect $column }
+  set depth [trunk_depth [[$::block findInst [[lindex $columns 0] getName]] getName]]
+  set centre $root
+  for {set level 0} {$level < $depth} {incr level} {
+    set x [expr {$level == 0 ? $die_width / 2.0 : $die_width / 2.0 + ($level % 2 ? -1 : 1) * $::trunk_segment / 2.0}]
+    set centre [clock_buffer ${clock}_trunk_centre_$level $::trunk_cell $centre $x [expr {$trunk_y + 2.16}]]
+  }
+
+  # Band sinks by column: north by request stop, south by the nearest slice
+  # pin, and the south band between the two middle pins to the centre
+  set x_low  [lindex $xs 3]
+  set x_high [lindex $xs 4]
+  set taps {}
+  set sinks {}
+  foreach iterm [concat $flops $gates] {
+    lassign [location $iterm] x y
+    if {$y > $north_split} {
+      set tap [expr {min(7, int($x / ($die_width / 8.0)))}]
+      set side north
+    } elseif {$clock eq "ring_clk" || ($x >= $x_low && $x <= $x_high)} {
+      set tap centre
+      set side south
+    } else {
+      set best 0
+      for {set index 1} {$index < 8} {incr index} {
+        if {abs($x - [lindex $xs $index]) < abs($x - [lindex $xs $best])} { set best $index }
+      }
+      set tap $best
+      set side south
+    }
+    if {$clock eq "ring_clk"} { set tap centre }
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "flops"}]
+    dict lappend sinks $tap,$side,$kind $iterm
+    dict set taps $tap 1
+  }
+
+  foreach tap [dict keys $taps] {
+    if {$tap eq "centre"} {
+      set tap_net [chain ${clock}_centre $centre $centre_stages [expr {$die_width / 2.0 + 9.0}]]
+    } else {
+      set tap_net [chain ${clock}_column_$tap [lindex $columns $tap] $stages [lindex $xs $tap]]
+    }
+    foreach side {north south} {
+      set side_flops [expr {[dict exists $sinks $tap,$side,flops] ? [dict get $sinks $tap,$side,flops] : {}}]
+      set side_gates [expr {[dict exists $sinks $tap,$side,gates] ? [dict get $sinks $tap,$side,gates] : {}}]
+      set prefix [expr {$tap eq "centre" ? "${clock}_centre" : "${clock}_column_$tap"}]
+      tap_loads ${prefix}_$side $tap_net $side_flops $side_gates \
+        [expr {$side eq "south" && $tap ne "centre"}]
+    }
+  }
+  puts [format "cts: %s built, %d registers and %d gates on %d taps" $clock \
+    [llength $flops] [llength $gates] [dict size $taps]]
+}
+
+set gate_index 0
+build_clock core_clk 3 3
+build_clock ring_clk 0 1
 global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
-# A slice's registers are clocked at its pin's arrival plus the insertion
-# delay that its slow view states (max_clock_tree_path). One BUFx12f at a
-# time goes ahead of the earlier side, the slice tree's root or the roots
-# of the top's own trees, until that sum is within 8 ps of the mean arrival
-# at the top's registers at SS.
-proc view_insertion {file pin} {
-  set text [read [open $file]]
-  set start [string first "pin(\"$pin\")" $text]
-  set arc [string first "max_clock_tree_path" $text $start]
-  if {$start < 0 || $arc < 0} { error "cts: no insertion delay for $pin in $file" }
-  regexp -start $arc {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value
-  return $value
-}
-
-proc mean_arrival {pins clock} {
-  set sum 0.0
-  foreach pin $pins {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set sum [expr {$sum + [dict get $arrivals $clock ss] * 1e12}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# Moves the given pins of a net behind a new buffer placed beside the first.
-proc delay_stage {name net iterms} {
-  global dbu
-  set box [[lindex $iterms 0] getBBox]
-  foreach iterm $iterms { $iterm disconnect }
-  set out [clock_buffer_at $name $net [expr {[$box xMin] - 2 * $dbu}] [$box yMin]]
-  foreach iterm $iterms { $iterm connect $out }
-}
-
+# A slice's flops are clocked at its pin's arrival plus the mean latency of
+# its flops at SS, which its view stage writes. Every column and centre
+# chain gets one stage more or less at a time until the top's and the
+# slices' means meet within the window, and the centre chain then until the
+# centre taps meet the columns.
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
-foreach clock {core_clk ring_clk} {
-  set insertion [view_insertion $env(SLICE_LIB_SS) $clock]
-  set pins {}
-  foreach inst $slices { lappend pins [get_pins [$inst getName]/$clock] }
-  set port_net [[$block findBTerm $clock] getNet]
-  set slice_root [$block findInst [expr {$clock eq "ring_clk" ? "slice_ring_clk_feed_0" : "slice_core_clk"}]]
-  set stages 0
-  while 1 {
-    estimate_parasitics -placement
-    set registers [mean_clock_arrival $clock ss]
-    set slice [expr {[mean_arrival $pins $clock] + $insertion}]
-    puts [format "cts: %s top registers %.1f ps, slice registers %.1f ps after %d delay stages" \
-      $clock $registers $slice $stages]
-    if {abs($slice - $registers) <= 8.0} break
-    if {$stages >= 30} { error "cts: $clock does not balance" }
 
-    incr stages
-    set input [$slice_root findITerm A]
-    if {$slice < $registers} {
-      delay_stage slice_${clock}_delay_$stages [$input getNet] [list $input]
-    } else {
-      set roots {}
-      foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal] && ![string match slice_* [[$iterm getInst] getName]]} {
-          lappend roots $iterm
-        }
+proc pin_arrival {pin clock corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $arrivals $clock $corner] * 1e12}]
+}
+
+proc slice_mean {clock corner latency} {
+  set sum 0.0
+  foreach inst $::slices {
+    set sum [expr {$sum + [pin_arrival [get_pins [$inst getName]/$clock] $clock $corner]}]
+  }
+  return [expr {$sum / 8.0 + $latency}]
+}
+
+proc tap_mean {prefix clock corner} {
+  set sum 0.0
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![string match ${prefix}_* [$inst getName]]} continue
+    if {![string match *_leaf_* [$inst getName]]} continue
+    set pin [get_pins [$inst getName]/Y]
+    set sum [expr {$sum + [pin_arrival $pin $clock $corner]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : "nan"}]
+}
+
+proc balance {clock chains measure} {
+  set previous ""
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set offset [{*}$measure]
+    puts [format "cts: %s %s offset %+.1f ps at SS with %d delay stages" $clock \
+      [lindex $chains 0] $offset [chain_stages [lindex $chains 0]]]
+    if {abs($offset) <= $::balance_window} return
+    set step [expr {$offset > 0 ? 1 : -1}]
+    if {$previous ne "" && $step != [lindex $previous 0]} {
+      if {abs([lindex $previous 1]) < abs($offset)} {
+        foreach name $chains { change_chain $name $step }
+        detailed_placement
       }
-      delay_stage top_${clock}_delay_$stages $port_net $roots
+      return
     }
+    set previous [list $step $offset]
+    set changed 0
+    foreach name $chains { incr changed [change_chain $name $step] }
+    if {!$changed} return
+    detailed_placement
   }
 }
+
+# The last delay stage of every column chain takes the cell of the list
+# that brings the two levels' means closest.
+proc trim {clock chains measure} {
+  set best ""
+  foreach cell $::delay_cells {
+    foreach name $chains {
+      set stages [chain_stages $name]
+      if {!$stages} return
+      set inst [$::block findInst ${name}_delay_$stages]
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    estimate_parasitics -placement
+    set offset [{*}$measure]
+    puts [format "cts: %s last delay stage %s, offset %+.1f ps at SS" $clock $cell $offset]
+    if {$best eq "" || abs($offset) < abs([lindex $best 1])} { set best [list $cell $offset] }
+  }
+  foreach name $chains {
+    set inst [$::block findInst ${name}_delay_[chain_stages $name]]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  }
+  detailed_placement
+}
+
+proc level_offset {clock latency} {
+  return [expr {[slice_mean $clock ss $latency] - [mean_clock_arrival $clock ss]}]
+}
+
+proc centre_offset {clock} {
+  return [expr {[tap_mean ${clock}_column $clock ss] - [tap_mean ${clock}_centre $clock ss]}]
+}
+
+foreach clock {core_clk ring_clk} {
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^(${clock}_(column_\[0-9\]|centre))_tap$" [$inst getName] -> name]} { lappend chains $name }
+  }
+  if {$clock eq "core_clk"} {
+    balance $clock core_clk_centre [list centre_offset $clock]
+    trim $clock core_clk_centre [list centre_offset $clock]
+  }
+  set measure [list level_offset $clock [slice_latency $env(SLICE_CLOCK_SS) $clock]]
+  balance $clock $chains $measure
+  if {$clock eq "core_clk"} { trim $clock $chains $measure }
+}
+
+# ----------------------------------------------------------------------------
+# Arrival by group
+# ----------------------------------------------------------------------------
+# Mean and extreme clock arrival at the registers of each group, and at the
+# slices' flops as their pins' arrival plus their mean latency.
+proc register_group {name} {
+  if {[regexp {^u_agent([0-7])\.} $name -> agent]} {
+    return [expr {$agent < 4 ? "west agents" : "east agents"}]
+  }
+  if {[string match u_router.* $name] || [string match trace_open* $name]} { return "router and streams" }
+  return "other top registers"
+}
+
+proc arrival_table {clock} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock]} continue
+    set group [register_group [get_full_name [$pin instance]]]
+    foreach corner {ss ff} {
+      set time [expr {[dict get $arrivals $clock $corner] * 1e12}]
+      dict lappend times "$group,$corner" $time
+      dict lappend times "all top registers,$corner" $time
+    }
+  }
+  foreach corner {ss ff} file [list $::env(SLICE_CLOCK_SS) $::env(SLICE_CLOCK_FF)] {
+    set latency [slice_latency $file $clock]
+    foreach inst $::slices {
+      dict lappend times "slice flops (mean),$corner" \
+        [expr {[pin_arrival [get_pins [$inst getName]/$clock] $clock $corner] + $latency}]
+    }
+  }
+  puts [format "cts: %-8s %-22s %6s %8s %8s %8s %8s %8s %8s" clock group count \
+    "SS mean" "SS min" "SS max" "FF mean" "FF min" "FF max"]
+  foreach group {"west agents" "east agents" "router and streams" "other top registers"
+                 "all top registers" "slice flops (mean)"} {
+    if {![dict exists $times "$group,ss"]} continue
+    set line [format "cts: %-8s %-22s %6d" $clock $group [llength [dict get $times "$group,ss"]]]
+    foreach corner {ss ff} {
+      set values [dict get $times "$group,$corner"]
+      append line [format " %8.1f %8.1f %8.1f" [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts $line
+  }
+}
+
+foreach clock {core_clk ring_clk} { arrival_table $clock }
 global_connect
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # Repair against the built tree
@@ -187,14 +608,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Shift paths need hold repair too, so scan_en is freed while it runs.
 repair_timing -setup -setup_margin 20 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -setup_margin 10
+set_case_analysis 0 [get_ports scan_en]
 foreach inst $held { $inst setPlacementStatus PLACED }
 detailed_placement
 optimize_mirroring
 foreach inst $held { $inst setPlacementStatus FIRM }
 check_placement -verbose
 
+foreach clock {core_clk ring_clk} { arrival_table $clock }
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -14,6 +14,8 @@ TOP_SHIFT_SDC  = constraints/stress_engine/shift.sdc
 TOP_SLICE_LEF    ?= build/shadow_slice/shadow_slice.lef
 TOP_SLICE_LIB_SS ?= build/shadow_slice/shadow_slice_ss.lib
 TOP_SLICE_LIB_FF ?= build/shadow_slice/shadow_slice_ff.lib
+TOP_SLICE_CLOCK_SS ?= build/shadow_slice/shadow_slice_ss.clock
+TOP_SLICE_CLOCK_FF ?= build/shadow_slice/shadow_slice_ff.clock
 
 # The first Vt named gives the flops and the clock buffers. SLVT is allowed
 # for the long band paths and stays near 10% of the cells, under the 25% cap.
@@ -98,7 +100,7 @@ TOP_GDS      = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_
 .PHONY: top-cts top-route-global top-route top-final top-gds
 top-cts: top-place
 	@mkdir -p $(TOP_REPORTS)
-	$(call top_stage,11_cts,cts.tcl,10_place,flow/stress_engine/eco_budgets.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC))
+	$(call top_stage,11_cts,cts.tcl,10_place,flow/stress_engine/eco_budgets.tcl $(TOP_FUNC_SDC) $(TOP_SLICE_CLOCK_SS) $(TOP_SLICE_CLOCK_FF),SDC=$(TOP_FUNC_SDC) SLICE_CLOCK_SS=$(TOP_SLICE_CLOCK_SS) SLICE_CLOCK_FF=$(TOP_SLICE_CLOCK_FF))
 
 top-route-global: top-cts
 	$(call top_stage,12_route_global,route_global.tcl,11_cts,flow/stress_engine/eco_budgets.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC) REPORT_DIR=$(TOP_REPORTS))
