@@ -199,3 +199,68 @@ skew from that mean (at most 55.6 ps) is charged. That leaves about
 completions that a drain waits for, but the slices stay armed while
 draining, and ``test=ring_control,drain_restart`` shows a drain that ends
 on its completions and a clean restart.
+
+3 Clock distribution and ECO provisions
+=======================================
+
+A review of the top's designed clock distribution and of the ECO
+provisions, against the measured floorplan, gave the four findings below.
+Figures assume about 60 ps clock to output and 30 ps setup at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The 100 ps skew across the hierarchy was not shared between the
+       levels. With the top's port registers 55.6 ps from the mean one
+       way and a slice's registers 55.6 ps the other way, a router
+       slice-bus register and a slice's event register are 111 ps apart
+       even with the two means matched.
+     - High
+     - The 100 ps covers every flop of both levels, as the spread of clock
+       arrival at SS and at FF. It is shared as: level means within 10 ps,
+       the top's flops within 40 ps of their mean, a slice's flops within
+       35 ps of theirs (specification.rst, section 6.1).
+     - The skew budget of ``scripts/flat_timing.tcl`` at both corners,
+       with a row per group, and its damaged cases in
+       ``tests/own_checks_bad.sh``
+   * - 15
+     - A slice's register files are clocked about 190 ps ahead of its
+       flops at SS (45 against 235 ps), so every address, write and
+       read-data path between them spans 190 ps of skew.
+     - High
+     - Not taken as proposed. Cutting the advance to about 50 ps starts the
+       read data 140 ps later into the operand mux and update logic of the
+       one-cycle bypass loop, the slice's closest path, and would need
+       about 320 hold cells a slice. The advance is a scheduled offset,
+       stated with its reason in specification.rst, section 6.1, and kept
+       out of the flops' 100 ps.
+     - The register file row of the flat skew script, and flat setup and
+       hold of every path between the files and the flops at SS and FF
+   * - 16
+     - Stream 3's ``trace3_ready`` keeps about 4 ps in the ECO with the
+       55.6 ps window and 5% on-chip variation. A ready register placed
+       40 um west of the cluster's centre in the base, pulled by the west
+       quarter's pins, misses by about 29 ps in the ECO, which can move a
+       clock leaf 15 um only.
+     - High
+     - Stream 3's port buffers, input, ready and port-open registers take
+       the east window of the trace cluster in the base. The ECO routes
+       stream 3 on the upper band layers and may resize its buffers, and
+       both directions are timed with the window and the variation.
+     - Rule ``stream3_east`` of the floorplan check, and the worst stream 3
+       paths in the ECO's sign-off record
+   * - 17
+     - A local reset synchronizer beside stream 3's west pins would be a
+       clock leaf that the ECO cannot move the 668 um east.
+     - Medium
+     - Already the design. The trace port-open registers stand at the
+       centre with the other trace port cells (finding 12).
+     - Rule ``trace_ports`` of the floorplan check, which places every
+       trace port register at the centre

@@ -297,7 +297,48 @@ ring_clk    10 ns     Ring framing in every ring node; asynchronous
 
 `core_clk` is timed at SS with 5% on-chip variation, 33 ps setup and 8 ps
 hold uncertainty, and hold is also timed at FF. Skew across the hierarchy
-is at most 100 ps and is measured by flat timing. Each ring node crosses
+is at most 100 ps, as the spread of clock arrival over every flop of both
+levels at SS and at FF, and is measured by flat timing. It is shared out
+as listed below, because port registers alone may sit 55.6 ps from the
+mean at each level.
+
+======================================  ==========
+Share of the 100 ps                     Limit
+======================================  ==========
+Mean of the top's flops against mean    10 ps
+of the slices' flops
+Any top flop from the top's mean        40 ps
+Any slice flop from the slice's mean    35 ps
+======================================  ==========
+
+A slice's register files are clocked about 190 ps ahead of its flops at
+SS (45 against 235 ps). This offset is scheduled. It gives the read data
+the time that it needs through the operand mux and update logic of the
+one-cycle bypass loop, and it covers the files' 50 ps hold. The files are
+therefore outside the flops' 100 ps. Their arrival is reported in a row
+of its own, and every path between the files and the flops is timed flat
+at SS and FF.
+
+The top's clock trees are built from the floorplan, not by the stock
+tree builder. From the `core_clk` pin at the south centre, a binary trunk
+of matched BUFx12f buffers, one every 42 um of wire along the south band,
+reaches one node under each slice's clock pin. Every path from the root to
+a node has the same buffers and the same wire. Each node drives its
+slice's pin and a chain of delay stages that ends in the column's tap,
+because the slices' own insertion delay (212 ps at the mean of their
+flops at SS) is longer than a band leaf. The tap feeds band buffers and
+leaf buffers of at most 20 registers for the column's registers in the
+north band (the agent over its stop) and, through two side buffers that
+stand for the wire up to the north band, in the south band. A centre node
+with the same number of trunk buffers, run to and fro along the band,
+has a chain and tap of its own for the router and the trace port
+cluster. Clock gates with more than 32 registers hang on a tap beside
+the band buffers, and the others in place of a leaf buffer. `ring_clk`
+is built the same way from its west pin, fed to the centre of the south
+band, with its one tap at the centre. The chains are set by the flow. At
+SS, the number of stages and the cell of the last stage bring the two
+levels' means together, and the centre chain is set against the
+columns. Each ring node crosses
 into `core_clk` by a four-phase request and acknowledge through two-flop
 synchronizers, with the address and data held stable while the request is
 up and the read data held while the acknowledge is up.
