@@ -1,0 +1,77 @@
+# ============================================================================
+# shift.sdc: scan shift mode constraints for the stress_engine ECO
+# ============================================================================
+# Times in ps, loads in fF (ASAP7 Liberty units).
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan shift at 100 MHz on both clocks. The functional mode holds scan_en low.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# The slices' timing views carry no transition limit, so the kit's 320 ps
+# is set on every pin, theirs included.
+set_max_transition 320 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# ----------------------------------------------------------------------------
+# core_clk: every core port at 40% of the shift period
+# ----------------------------------------------------------------------------
+# The ECO leaves shift budgets as in the base.
+set core_inputs [get_ports {req*_ready trace*_valid trace*_data[*] core_rst_n
+                            scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5]}]
+set_input_delay  {*}$core -max 4000 $core_inputs
+set_input_delay  {*}$core -min 0    $core_inputs
+
+set core_outputs [get_ports {req*_valid req*_data[*] trace*_ready err_trigger
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5]}]
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0    $core_outputs
+
+# ----------------------------------------------------------------------------
+# ring_clk: ring, reset and scan
+# ----------------------------------------------------------------------------
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n scan_in[3] scan_in[6]}]
+set_input_delay  {*}$ring -max 4000 $ring_inputs
+set_input_delay  {*}$ring -min 0    $ring_inputs
+
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[3] scan_out[6]}]
+set_output_delay {*}$ring -max 4000 $ring_outputs
+set_output_delay {*}$ring -min 0    $ring_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings between core_clk and ring_clk
+# ----------------------------------------------------------------------------
+# The clocks are asynchronous. Every crossing at this level is the ring
+# node's request and acknowledge handshake, whose address, data and read
+# data are held stable for at least two cycles of the receiving clock
+# before they are sampled. Each direction is bounded to one shift period
+# without clock latency, and hold is not checked across.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
