@@ -13,6 +13,7 @@ all: test
 
 include flow/shadow_slice/flow.mk
 include flow/stress_engine/flow.mk
+include flow/stress_engine/eco.mk
 
 # ----------------------------------------------------------------------------
 # Function checks
