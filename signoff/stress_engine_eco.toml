@@ -1,7 +1,7 @@
 # ============================================================================
 # stress_engine_eco.toml: sign-off configuration of the top's ECO revision
 # ============================================================================
-include = ["signoff/stress_engine_eco.eco_limits.toml", "signoff/stress_engine.limits.toml"]
+include = ["signoff/stress_engine_eco.limits.toml", "signoff/stress_engine.limits.toml"]
 design  = "design.json"
 patience = 3
 

@@ -1,8 +1,9 @@
 # ============================================================================
-# stress_engine_eco.eco_limits.toml: port budgets of the top's ECO revision
+# stress_engine_eco.limits.toml: port budgets of the top's ECO revision
 # ============================================================================
-# Listed ahead of the locked top limits, so that these entries bind the
-# request and trace ports first.
+# Sign-off reads included *.limits.toml files ahead of the others, in the
+# order given, so this file, listed ahead of the locked top limits, binds
+# the request and trace ports first.
 kind = "block"
 kit  = "asap7"
 
