@@ -257,3 +257,86 @@ scan_chains            Each chain from its scan_in to its scan_out, one
 keep-out, a request pin on the south edge, a pin in the free east end and
 an open scan input) and requires each to fail on its rule, while the good
 database passes.
+
+9 ECO revision
+==============
+
+The ECO revision starts from the base's signed-off ``final.odb`` and
+changes it in two stages, after which the base's final stage and GDS
+stream are run on the result. The base's scripts and RTL are not changed,
+so ``make`` still builds the base. The ECO's stages are listed below, all
+in ``build/stress_engine_eco``.
+
+=====================  ========================  ===============================
+Database               Script                    Work
+=====================  ========================  ===============================
+``eco_pins.odb``       ``eco_pins.tcl``          Filler removed, stream 3's pins
+                                                 moved, west repeaters removed,
+                                                 new repeater chains legalized
+``eco.odb``            ``eco.tcl``               Repair at the ECO budgets,
+                                                 legalization, reroute of
+                                                 changed nets, detailed route
+``final.odb``          ``final.tcl``             Filler, supply connection, DEF
+                                                 and netlist
+=====================  ========================  ===============================
+
+The slice is not rebuilt. ``make eco-slice`` copies the base slice's
+layout and views to ``build/shadow_slice_eco``, from which the ECO's
+stages and its GDS read them.
+
+9.1 Pins and repeaters
+----------------------
+
+Stream 3's 74 pins keep their layer (M5), pitch (0.384 um), track rule and
+order, and are centred in the last 40 um of the south edge, at W - 20 um.
+The stage stops if any other pin stands on that span. The group then runs
+from 751.98 to 780.01 um.
+
+The 73 west repeaters of stream 3 (``trace3_data_66_repeater`` and the
+like) lose their function and are removed with their nets. Each input
+instead gets a chain of two BUFx4f repeaters at one and two thirds of the
+way from its pin to its port buffer, in the input's own row from the bottom
+of the core. The ready output gets three BUFx12f repeaters, evenly spaced
+from its port buffer to its pin, in the next row up. The new cells are
+named ``trace3_data_66_east_repeater_1`` and so on, so that no removed cell
+and new cell share a name, and their nets are kept from repair as in the
+base. Only the new repeaters are legalized.
+
+9.2 Repair and reroute
+----------------------
+
+The repair stage runs in a session of its own, because edits made in the
+session that repairs leave the estimated parasitics stale, and repair then
+stops with EST-0104. The pins stage therefore routes its changed nets
+globally before it saves, and the repair stage times the design with the
+ECO's SDC on global-route parasitics read from the stored guides.
+
+Clock nets and the buffers and inverters that drive them are marked
+do-not-touch while repair runs. Registers, latches and clock gates cannot
+carry the mark, since repair stops at a marked cell's data pin (RSZ-3006),
+so their masters are made dont-use instead, which leaves repair no size to
+swap them to. Repair then runs as in the base: design rules, setup, hold
+with ``scan_en`` freed, and setup again.
+
+Every cell that kept its master is then locked, and detailed placement
+moves only new and resized cells, by at most 10 um on each axis. The stage
+stops if any cell has moved more than 15 um. The wires of every net whose
+pins changed, or that a new, resized or moved cell touches, are removed,
+and the incremental global route and the detailed router connect them
+again. That incremental route is allowed to end with overflow, because in
+run E00 it reported thousands of overflows for 16 rerouted nets where the
+base's own global route had none. The detailed router and sign-off's
+routing check judge the wires instead. Where the router stops with DRT-1231 (a pin without an access point)
+on a net that the ECO did not touch, that net's wires are removed too and
+the router runs again, at most three times. A database without detailed
+wires, such as the trial base of section 9.3, is saved after the global
+route.
+
+9.3 Trial
+---------
+
+No signed-off base exists yet. Both stages were tried on run T06's global
+route (run E00, ``runs/top_e00_eco_trial.rst``), where the repair stage
+stopped before the detailed route. Every stream 3 input then met its
+budget, and ``trace3_ready`` missed by 73 ps with its register clocked
+88 ps late by run T06's clock tree.

@@ -388,9 +388,24 @@ the message model's fault that commits every CMP_WR fails on a legal read.
 9 Checks of the ECO revision
 ============================
 
-The ECO revision is not built yet. Its sign-off configuration must time
-the items listed below on its own database, in addition to every check of
-the base.
+The ECO revision is judged by its own sign-off configuration and by three
+own scripts, which ``make signoff-eco`` runs after the sign-off command on
+the ECO's slice and top. Neither has been run on a signed-off base yet.
+The scripts and their damaged cases were run on a trial database (section
+9.3).
+
+9.1 Sign-off configuration
+--------------------------
+
+``signoff/stress_engine_eco.toml`` includes
+``signoff/stress_engine_eco.limits.toml`` ahead of the locked top limits.
+Sign-off reads included ``*.limits.toml`` files first, in the order given,
+so the file's entries for ``req*`` (0.556 ns) and ``trace*`` (0.611 ns), in
+both directions, are the first that match those ports and bind in place of
+the base's. The ECO's SDCs in ``constraints/stress_engine_eco`` set
+these budgets at the mean clock arrival, as the base's do, and leave the
+shift mode as it is. The items that the base's checks do not already cover
+are listed below.
 
 =====================================  =============================================
 Item                                   Check
@@ -401,6 +416,71 @@ Item                                   Check
                                        (specification.rst, section 10)
 Stream 3 inputs at the east pins       Input budget of 0.611 ns to the input
                                        registers at the centre
-Changed instances                      At most 5% of the top's, the [frozen] table
-                                       against the base's final database
+Everything but stream 3's pins         ``frozen`` against ``build/stress_engine/
+                                       final.odb``: ports, logic, clock tree, outline
+                                       and pins, with ``trace3_*`` excepted
 =====================================  =============================================
+
+``signoff/shadow_slice_eco.toml`` signs off the ECO revision's copy of the
+slice. Its ``frozen`` table keeps the ports, netlist, clock tree, placement,
+base layers, pins, pin order, outline and the wiring of M1 to M6 against
+the base slice's ``final.def``. The DEF is the start because sign-off
+refuses a start database that is byte for byte the final one, as an
+unchanged copy is. The ECO top names that run's report for its slice.
+
+9.2 Own checks
+--------------
+
+The sign-off command does not hold the ECO to its limits on change, so the
+scripts listed below compare the ECO's final database and run with the
+base's. Filler is left out of every count.
+
+=============================  ================================================  ===================
+Script                         Check                                             Limit
+=============================  ================================================  ===================
+``scripts/eco_changes.py``     Instances added, resized and removed, by name     5% of the base's
+                                                                                 instances
+``scripts/eco_changes.py``     Largest move of an instance kept from the base,   15 um
+                               at the lower left corner of its box
+``scripts/eco_port_skew.py``   Each ``port_skew`` item (mode, corner and clock)  The base run's,
+                               of the ECO's sign-off run                         within 0.1 ps
+``scripts/level_stats.py``     SLVT share of the ECO top                         25%
+=============================  ================================================  ===================
+
+A Vt swap keeps the cell and its size, so ``eco_changes.py`` lists it apart
+and it counts against the SLVT cap only. The removed west repeaters of
+stream 3 count with the added and resized cells. ``eco_port_skew.py`` takes
+the base's figures from the ``report.json`` of the base's own sign-off run
+(``build/signoff/stress_engine``). It fails unless each run's inputs hold
+the SHA-256 of the database that it is compared for, and both clocks checks
+ran to a verdict.
+
+``tests/eco_checks_bad.sh`` (``make eco-checks-test``) first requires both
+scripts to pass on the good pair, then runs them on the damaged copies
+listed below, each of which must fail with its own message.
+
+=========================  ==========================================================
+Copy                       Damage
+=========================  ==========================================================
+``changes_moved``          One kept cell of the ECO database moved 20 um east
+``changes_resized``        6% of the base's instance count swapped to another drive
+                           strength
+``changes_truncated``      The ECO database cut to its first 100,000 bytes
+``changes_missing``        No base database
+``skew_worse``             One ``port_skew`` item of the ECO run 1 ps over the base's
+``skew_lost_item``         One ``port_skew`` item missing from the ECO run
+``skew_not_run``           The ECO run's clocks check in error
+``skew_other_base``        A base run that did not read the base database
+``skew_unread``            A ``port_skew`` item without a figure
+``skew_missing``           No base run
+=========================  ==========================================================
+
+9.3 Trial
+---------
+
+``tests/eco_checks_bad.sh`` passes on the databases of run E00 (the ECO's
+stages on run T06's global route, ``runs/top_e00_eco_trial.rst``), and
+every damaged copy fails with its own message. The sign-off command's
+clocks check does not run on a database without detailed wires, so
+``eco_port_skew.py`` has been run only on stand-in reports that carry the
+slice's port skew items of run S08.

@@ -38,7 +38,7 @@ expect_fail() {
   elif ! grep -Eq "$pattern" "$log"; then
     wrong "$name fails, but not with /$pattern/, see $log"
   else
-    ok "$name fails (exit $code): $(grep -m1 -E '^[a-z_]+: FAIL' "$log")"
+    ok "$name fails (exit $code): $(grep -m1 -E '^[a-z_]+: FAIL|Aborted' "$log")"
   fi
 }
 

@@ -95,6 +95,9 @@ Other targets:
 | `make slice-gds`, `make top-gds` | Each level routed, filled and streamed to GDS |
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, then the own scripts below |
 | `make handoff` | GDS, netlist, SDC, SPEF, abstract and timing views of both levels in `build/handoff` |
+| `make eco`, `make eco-gds` | The ECO revision of the top from the base's signed-off `final.odb`, to GDS in `build/stress_engine_eco` |
+| `make signoff-eco` | The sign-off command on the ECO's slice and top, then the ECO's own scripts below |
+| `make eco-checks-test` | The ECO's own scripts against damaged copies of their inputs |
 
 The sign-off command does not measure everything that the requirements
 ask for, so `make signoff` also runs the project's own scripts, each of
@@ -107,6 +110,13 @@ which has a test that shows it failing on a damaged input:
 | `scripts/flat_timing.tcl` | Flat setup and hold across both levels in sta, both corners and modes, and clock skew across the hierarchy (at most 100 ps) | `tests/own_checks_bad.sh` |
 | `scripts/ir_sum.py` | Static drop of slice and top added per rail (at most 3%) | `tests/own_checks_bad.sh` |
 | `scripts/level_stats.py` | SLVT share (at most 25% a level), utilization, total placed cells and macros | `tests/own_checks_bad.sh` |
+| `scripts/eco_changes.py` | Instances that the ECO adds, resizes and removes (at most 5% of the base's), and its largest move (at most 15 um) | `tests/eco_checks_bad.sh` |
+| `scripts/eco_port_skew.py` | Port register skew of the ECO in each mode, corner and clock, no worse than the base run's | `tests/eco_checks_bad.sh` |
+
+The two ECO scripts, with `scripts/level_stats.py` on the ECO's databases,
+run in `make signoff-eco` (target `eco-checks`) rather than in `make
+signoff`, because the ECO revision is built only once the base has signed
+off.
 
 `build/` holds every result and is made from the committed files alone.
 
