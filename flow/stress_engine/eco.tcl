@@ -36,9 +36,9 @@ proc net_pins {net} {
 # ----------------------------------------------------------------------------
 # Start state
 # ----------------------------------------------------------------------------
-# The pins stage leaves a legal database in a fresh session, since edits
-# made in this one would leave the estimates stale for repair (EST-0104).
-# Places, masters and statuses are kept to find what repair changes.
+# The pins stage makes its edits in a session of its own, since edits made
+# in this one would leave the estimates stale for repair (EST-0104). Places
+# and masters are kept here to find what repair changes.
 set start_pins [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue

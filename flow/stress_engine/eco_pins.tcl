@@ -13,7 +13,7 @@ set stream                3
 set free_east_end         40.0
 set input_repeaters       2
 set input_repeater_master BUFx4f_ASAP7_75t_L
-set ready_repeaters       3
+set ready_repeaters       5
 set ready_repeater_master BUFx12f_ASAP7_75t_L
 
 # global_connect passes over cells marked do-not-touch, so the marks are
@@ -101,7 +101,8 @@ puts "eco_pins: $index pins of stream $stream placed from [format %.3f $first] u
 # evenly spaced between its new pin and its port buffer, in one row from the
 # bottom of the core, and the ready output a chain of its own in the next
 # row up. New names keep a removed repeater and its successors apart in the
-# ECO's change count.
+# ECO's change count. Of 3, 5 and 7 ready repeaters tried on run T06's
+# global route, 5 left the least setup miss after repair.
 set rows [trace_ports::rows_by_height]
 
 proc pin_x {bterm} {
