@@ -296,8 +296,9 @@ The 73 west repeaters of stream 3 (``trace3_data_66_repeater`` and the
 like) lose their function and are removed with their nets. Each input
 instead gets a chain of two BUFx4f repeaters at one and two thirds of the
 way from its pin to its port buffer, in the input's own row from the bottom
-of the core. The ready output gets three BUFx12f repeaters, evenly spaced
-from its port buffer to its pin, in the next row up. The new cells are
+of the core. The ready output gets five BUFx12f repeaters, evenly spaced
+from its port buffer to its pin, in the next row up. Five left less setup
+miss in run E00 than three or seven. The new cells are
 named ``trace3_data_66_east_repeater_1`` and so on, so that no removed cell
 and new cell share a name, and their nets are kept from repair as in the
 base. Only the new repeaters are legalized.
@@ -324,7 +325,7 @@ stops if any cell has moved more than 15 um. The wires of every net whose
 pins changed, or that a new, resized or moved cell touches, are removed,
 and the incremental global route and the detailed router connect them
 again. That incremental route is allowed to end with overflow, because in
-run E00 it reported thousands of overflows for 16 rerouted nets where the
+run E00 it reported thousands of overflows for 18 rerouted nets where the
 base's own global route had none. The detailed router and sign-off's
 routing check judge the wires instead. Where the router stops with DRT-1231 (a pin without an access point)
 on a net that the ECO did not touch, that net's wires are removed too and
@@ -338,5 +339,5 @@ route.
 No signed-off base exists yet. Both stages were tried on run T06's global
 route (run E00, ``runs/top_e00_eco_trial.rst``), where the repair stage
 stopped before the detailed route. Every stream 3 input then met its
-budget, and ``trace3_ready`` missed by 73 ps with its register clocked
+budget, and ``trace3_ready`` missed by 24 ps with its register clocked
 88 ps late by run T06's clock tree.

@@ -33,5 +33,5 @@ T04   top     global rt.  707204a    -122.0    -1,542.6   -42.5      0          
 T05   top     sign-off    707204a    -194.7    -6,096     -43.0      0           \-     5,040        top_t05_routed.rst
 T06   top     clock tree  dca8333    +19.8     0          -108.2     \-          \-     5,082        top_t06_review_rtl.rst
 T06   top     global rt.  dca8333    -0.4      -0.4       -131.5     0           \-     5,173        top_t06_review_rtl.rst
-E00   top     ECO trial   04659ff    -73.0     -73.0      -131.5     8,150       \-     \-           top_e00_eco_trial.rst
+E00   top     ECO trial   1efdc70    -24.2     -24.2      -131.5     8,129       \-     \-           top_e00_eco_trial.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

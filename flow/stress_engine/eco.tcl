@@ -197,8 +197,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to reroute"
 
-# Overflow is allowed here. In the trial this route reported 8,150 overflows
-# for 16 rerouted nets where the base's own route had none, so the detailed
+# Overflow is allowed here. In the trial this route reported 8,129 overflows
+# for 18 rerouted nets where the base's own route had none, so the detailed
 # router and sign-off judge the wires instead.
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $env(REPORT_DIR)/eco_congestion_repair.rpt

@@ -23,7 +23,10 @@ has been rebuilt on the current RTL with the fixes for those misses up to
 global routing (run T06), with no overflow and setup within 0.4 ps, but
 hold misses by 131 ps on the stream input registers, whose clock leaf
 arrives late. It is not yet routed again. Every open item is listed in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure. The ECO revision's stages, sign-off
+configurations and own checks are written and wait for a signed-off base.
+Tried on run T06's global route (run E00), they leave `trace3_ready` 24 ps
+short of its new budget, with its register clocked 88 ps late.
 
 The RTL was first frozen at commit dc58644 and is frozen again at commit
 bdcbbdd, after the three cases of the second design review that held and
