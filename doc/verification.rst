@@ -427,6 +427,8 @@ base layers, pins, pin order, outline and the wiring of M1 to M6 against
 the base slice's ``final.def``. The DEF is the start because sign-off
 refuses a start database that is byte for byte the final one, as an
 unchanged copy is. The ECO top names that run's report for its slice.
+Neither configuration has rows in ``runs/signoff.csv`` yet, so the first
+whole run of each must be made with ``--record`` and the file committed.
 
 9.2 Own checks
 --------------
