@@ -416,9 +416,9 @@ Item                                   Check
                                        (specification.rst, section 10)
 Stream 3 inputs at the east pins       Input budget of 0.611 ns to the input
                                        registers at the centre
-Everything but stream 3's pins         ``frozen`` against ``build/stress_engine/
-                                       final.odb``: ports, logic, clock tree, outline
-                                       and pins, with ``trace3_*`` excepted
+Everything but stream 3's pins         ``frozen`` against the base's ``final.odb``
+                                       for ports, logic, clock tree, outline and
+                                       pins, with ``trace3_*`` excepted
 =====================================  =============================================
 
 ``signoff/shadow_slice_eco.toml`` signs off the ECO revision's copy of the
