@@ -11,8 +11,11 @@ Run E00 ran the ECO's two stages (commit 1efdc70) on run T06's
 base exists yet. That database has global routes only, and its stream 3
 port cells stand where they stood before the east window was given to
 them, about 30 um further west. The repair stage therefore stopped after
-its global route, as it does on any base without detailed wires. The
-final stage, GDS and the sign-off of the ECO were not run.
+its global route, as it does on any base without detailed wires.
+``make eco-final`` then ran the base's final stage on the result, which
+placed the filler and stopped, as it must, at its check for unrouted nets
+(``final: 32867 nets have no wires``). GDS and the sign-off of the ECO
+were not run.
 
 The pins stage moved the 74 pins, removed the 73 west repeaters and added
 151 repeaters, which legalization moved by 1.8 um at most:
@@ -110,6 +113,6 @@ reports that carry the port skew items of the slice's run S08 and the
 digests of the trial databases.
 
 Not run or not checked: detailed route and its DRT-1231 retry, the final
-stage and GDS, extraction, every check of the sign-off command other than
-those above, and ``trace3_ready`` timing on a base with the east window
-and balanced port registers.
+stage past its wire check, GDS, extraction, every check of the sign-off
+command other than those above, and ``trace3_ready`` timing on a base with
+the east window and balanced port registers.
