@@ -34,4 +34,5 @@ T05   top     sign-off    707204a    -194.7    -6,096     -43.0      0          
 T06   top     clock tree  dca8333    +19.8     0          -108.2     \-          \-     5,082        top_t06_review_rtl.rst
 T06   top     global rt.  dca8333    -0.4      -0.4       -131.5     0           \-     5,173        top_t06_review_rtl.rst
 T06   top     lvs wells   781bbfc    \-        \-         \-         \-          \-     \-           top_t06_lvs_wells.rst
+E00   top     ECO trial   1efdc70    -24.2     -24.2      -131.5     8,129       \-     \-           top_e00_eco_trial.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

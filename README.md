@@ -23,7 +23,10 @@ has been rebuilt on the current RTL with the fixes for those misses up to
 global routing (run T06), with no overflow and setup within 0.4 ps, but
 hold misses by 131 ps on the stream input registers, whose clock leaf
 arrives late. It is not yet routed again. Every open item is listed in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure. The ECO revision's stages, sign-off
+configurations and own checks are written and wait for a signed-off base.
+Tried on run T06's global route (run E00), they leave `trace3_ready` 24 ps
+short of its new budget, with its register clocked 88 ps late.
 
 The RTL was first frozen at commit dc58644 and is frozen again at commit
 bdcbbdd, after the three cases of the second design review that held and
@@ -95,6 +98,9 @@ Other targets:
 | `make slice-gds`, `make top-gds` | Each level routed, filled and streamed to GDS |
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, then the own scripts below |
 | `make handoff` | GDS, netlist, SDC, SPEF, abstract and timing views of both levels in `build/handoff` |
+| `make eco`, `make eco-gds` | The ECO revision of the top from the base's signed-off `final.odb`, to GDS in `build/stress_engine_eco` |
+| `make signoff-eco` | The sign-off command on the ECO's slice and top, then the ECO's own scripts below |
+| `make eco-checks-test` | The ECO's own scripts against damaged copies of their inputs |
 
 The sign-off command does not measure everything that the requirements
 ask for, so `make signoff` also runs the project's own scripts, each of
@@ -107,6 +113,13 @@ which has a test that shows it failing on a damaged input:
 | `scripts/flat_timing.tcl` | Flat setup and hold across both levels in sta, both corners and modes, and the clock skew budget (on `core_clk` the level means within 10 ps, top flops within 40 ps and slice flops within 35 ps of their level's mean, on both clocks at most 100 ps over both levels, register files reported apart) | `tests/own_checks_bad.sh` |
 | `scripts/ir_sum.py` | Static drop of slice and top added per rail (at most 3%) | `tests/own_checks_bad.sh` |
 | `scripts/level_stats.py` | SLVT share (at most 25% a level), utilization, total placed cells and macros | `tests/own_checks_bad.sh` |
+| `scripts/eco_changes.py` | Instances that the ECO adds, resizes and removes (at most 5% of the base's), and its largest move (at most 15 um) | `tests/eco_checks_bad.sh` |
+| `scripts/eco_port_skew.py` | Port register skew of the ECO in each mode, corner and clock, no worse than the base run's | `tests/eco_checks_bad.sh` |
+
+The two ECO scripts, with `scripts/level_stats.py` on the ECO's databases,
+run in `make signoff-eco` (target `eco-checks`) rather than in `make
+signoff`, because the ECO revision is built only once the base has signed
+off.
 
 `build/` holds every result and is made from the committed files alone.
 
