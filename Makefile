@@ -69,10 +69,12 @@ ci-slice-flow:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level is built to GDS and judged by the sign-off command, then by the
-# project's own scripts. A failing step does not stop the ones after it, and
-# the target fails at the end if any step failed.
+# Both levels of the base are built to GDS and judged by the sign-off
+# command and by the project's own scripts, then the ECO revision of both.
+# A failing step does not stop the ones after it, and the target fails at
+# the end if any step failed.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS   ?= --record
 OWN             := build/own_checks
 SLICE_RUN       := build/signoff/shadow_slice
 TOP_RUN         := build/signoff/stress_engine
@@ -86,13 +88,14 @@ signoff:
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 signoff-slice: slice-gds slice-views
-	$(SIGNOFF) run signoff/shadow_slice.toml -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/shadow_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds
-	$(SIGNOFF) run signoff/stress_engine.toml -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/stress_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 own-checks: scan-shift xprop level-stats ir-sum $(addprefix flat-,$(FLAT_CASES))
 	cat $(OWN)/*.md > $(OWN)/summary.md

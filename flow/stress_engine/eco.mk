@@ -89,10 +89,10 @@ signoff-eco:
 	exit $$status
 
 signoff-eco-slice: eco-slice
-	$(SIGNOFF) run signoff/shadow_slice_eco.toml -j $(SIGNOFF_THREADS) --out $(ECO_SLICE_RUN)
+	$(SIGNOFF) run signoff/shadow_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SLICE_RUN)
 
 signoff-eco-top: eco-gds
-	$(SIGNOFF) run signoff/stress_engine_eco.toml -j $(SIGNOFF_THREADS) --out $(ECO_RUN)
+	$(SIGNOFF) run signoff/stress_engine_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_RUN)
 
 # ----------------------------------------------------------------------------
 # Own checks of the ECO
