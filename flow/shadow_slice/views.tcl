@@ -23,8 +23,14 @@ read_sdc $env(SDC)
 if {$built} {
   set_propagated_clock [all_clocks]
 }
+# The timer takes extracted parasitics only from a SPEF, so the extraction
+# is written out and read back.
 if {$routed} {
   extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $env(LIB_OUT)].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -142,9 +142,8 @@ proc gate_sinks {gate} {
 # Leaves and band drivers
 # ----------------------------------------------------------------------------
 # Registers are grouped into leaves of at most leaf_sinks within leaf_span,
-# each driven by one leaf buffer at its centre. Leaf buffers and small
-# clock gates of one band of a column are driven by band buffers, at most
-# band_loads each.
+# each driven by one leaf buffer at its centre. The leaf buffers of one
+# band of a column are driven by band buffers, at most band_loads each.
 proc leaves {prefix net flops} {
   set entries [lmap iterm $flops { concat [list $iterm] [location $iterm] }]
   set inputs {}
@@ -159,10 +158,8 @@ proc leaves {prefix net flops} {
   return $inputs
 }
 
-proc band {prefix tap flops small_gates} {
-  set entries {}
-  if {[llength $flops]} { set entries [leaves $prefix NULL $flops] }
-  foreach gate $small_gates { lappend entries [concat [list $gate] [location $gate]] }
+proc band {prefix tap flops} {
+  set entries [leaves $prefix NULL $flops]
   set inputs {}
   set index 0
   foreach cluster [clusters $entries $::band_loads 1e9] {
@@ -175,10 +172,10 @@ proc band {prefix tap flops small_gates} {
   return $inputs
 }
 
-# Gates with more than gate_sinks registers hang on the tap beside the band
-# buffers, and their registers get leaves behind the gate. Every gate is
-# sized up and taken to LVT, because it stands in for a band or leaf
-# buffer. A
+# Clock gates hang on the tap beside the band buffers, since a gate is
+# slower than a buffer. Gates with more than gate_sinks registers drive
+# leaves of their own, the others drive their registers. Every gate is
+# sized up and taken to LVT. A
 # column's south band has two side buffers of its own between the tap and
 # its band buffers, which stand for the wire up to the north band.
 proc tap_loads {prefix tap flops gates {side_buffer 0}} {
@@ -200,14 +197,21 @@ proc tap_loads {prefix tap flops gates {side_buffer 0}} {
     }
   }
   if {![llength $flops] && ![llength $small]} return
+  set feed $tap
   if {$side_buffer} {
     set side_net [clock_buffer ${prefix}_side_1 $::band_cell NULL 0 0]
-    lassign [centroid [band $prefix $side_net $flops $small]] x y
+    set feed $side_net
+  }
+  foreach gate $small { $gate connect $feed }
+  if {[llength $flops]} {
+    lassign [centroid [band $prefix $feed $flops]] x y
+  } else {
+    lassign [centroid [lmap gate $small { location $gate }]] x y
+  }
+  if {$side_buffer} {
     set side [$::block findInst ${prefix}_side_1]
     $side setLocation [um $x] [um $y]
     [$side findITerm A] connect [clock_buffer ${prefix}_side_0 $::band_cell $tap $x $y]
-  } else {
-    band $prefix $tap $flops $small
   }
 }
 
