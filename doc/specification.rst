@@ -312,7 +312,8 @@ Any slice flop from the slice's mean    35 ps
 ======================================  ==========
 
 A slice's register files are clocked about 190 ps ahead of its flops at
-SS (45 against 235 ps). This offset is scheduled. It gives the read data
+SS (81 ps against the flops' mean of 272 ps, from the slice's extracted
+wires). This offset is scheduled. It gives the read data
 the time that it needs through the operand mux and update logic of the
 one-cycle bypass loop, and it covers the files' 50 ps hold. The files are
 therefore outside the flops' 100 ps. Their arrival is reported in a row
@@ -325,15 +326,16 @@ of matched BUFx12f buffers, one every 42 um of wire along the south band,
 reaches one node under each slice's clock pin. Every path from the root to
 a node has the same buffers and the same wire. Each node drives its
 slice's pin and a chain of delay stages that ends in the column's tap,
-because the slices' own insertion delay (212 ps at the mean of their
+because the slices' own insertion delay (272 ps at the mean of their
 flops at SS) is longer than a band leaf. The tap feeds band buffers and
 leaf buffers of at most 20 registers for the column's registers in the
 north band (the agent over its stop) and, through two side buffers that
 stand for the wire up to the north band, in the south band. A centre node
 with the same number of trunk buffers, run to and fro along the band,
 has a chain and tap of its own for the router and the trace port
-cluster. Clock gates with more than 32 registers hang on a tap beside
-the band buffers, and the others in place of a leaf buffer. `ring_clk`
+cluster. Clock gates hang on the tap beside the band buffers, because a
+gate is slower than a buffer. A gate with more than 32 registers drives
+leaf buffers, the others drive their registers. `ring_clk`
 is built the same way from its west pin, fed to the centre of the south
 band, with its one tap at the centre. The chains are set by the flow. At
 SS, the number of stages and the cell of the last stage bring the two

@@ -35,4 +35,5 @@ T06   top     clock tree  dca8333    +19.8     0          -108.2     \-         
 T06   top     global rt.  dca8333    -0.4      -0.4       -131.5     0           \-     5,173        top_t06_review_rtl.rst
 T06   top     lvs wells   781bbfc    \-        \-         \-         \-          \-     \-           top_t06_lvs_wells.rst
 E00   top     ECO trial   1efdc70    -24.2     -24.2      -131.5     8,129       \-     \-           top_e00_eco_trial.rst
+T07   top     clock tree  09e5854    -18.8     -51.6      -13.4      \-          \-     4,950        top_t07_clock_tree.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

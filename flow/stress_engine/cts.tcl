@@ -558,6 +558,7 @@ proc arrival_table {clock} {
   foreach pin [sta::all_registers -clock_pins] {
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $arrivals $clock]} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     set group [register_group [get_full_name [$pin instance]]]
     foreach corner {ss ff} {
       set time [expr {[dict get $arrivals $clock $corner] * 1e12}]
