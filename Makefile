@@ -132,34 +132,46 @@ $(addprefix flat-,$(FLAT_CASES)): flat-%:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, netlist, SDC, extracted SPEF, abstract and a timing view for each
-# corner of both levels, in build/handoff. The slice's abstract and timing
-# views are the ones that the top was built with.
-HANDOFF   := build/handoff
-ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-corner_libs = $(foreach vt,$(2),$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+# Views of both levels of each revision in build/handoff/REVISION/LEVEL, and
+# a manifest of each revision. The target reads the built layouts and their
+# sign-off runs and rebuilds nothing, so a missing input stops it. The
+# slice's abstract and timing views are the ones that its top was built
+# with, and the top's are written here.
+HANDOFF        ?= build/handoff
+HANDOFF_SCRIPT  = python3 flow/common/handoff.py
+HANDOFF_LEVEL   = $(HANDOFF_SCRIPT) level --threads $(THREADS) --platform $(FLOW_HOME)/platforms/asap7
+SLICE_MACRO_LIB = $(SLICE_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: handoff
-handoff: slice-gds slice-views top-gds
-	mkdir -p $(HANDOFF)/shadow_slice $(HANDOFF)/stress_engine
-	cp build/shadow_slice/final.gds build/shadow_slice/final.v build/shadow_slice/shadow_slice.lef \
-	  build/shadow_slice/shadow_slice_*.lib constraints/shadow_slice/*.sdc $(HANDOFF)/shadow_slice/
-	cp build/stress_engine/final.gds build/stress_engine/final.v constraints/stress_engine/*.sdc \
-	  $(HANDOFF)/stress_engine/
-	env THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IN_DB=build/shadow_slice/final.odb \
-	  SDC=constraints/shadow_slice/func.sdc DESIGN=shadow_slice CORNER=SS OUT=$(HANDOFF)/shadow_slice \
-	  LIBS="$(call corner_libs,SS,RVT LVT) $(ASAP7_LIB)/fakeregfile_128x64.lib" \
-	  openroad -no_init -exit flow/common/handoff.tcl > $(HANDOFF)/shadow_slice.log
-	for corner in SS FF TT; do \
-	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  env THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IN_DB=build/stress_engine/final.odb \
-	    SDC=constraints/stress_engine/func.sdc DESIGN=stress_engine CORNER=$$corner MODELS=1 \
-	    OUT=$(HANDOFF)/stress_engine \
-	    LIBS="$(call corner_libs,$$corner,LVT RVT SLVT) build/shadow_slice/shadow_slice_$$lower.lib" \
-	    openroad -no_init -exit flow/common/handoff.tcl > $(HANDOFF)/stress_engine_$$lower.log || exit 1; \
-	done
+.PHONY: handoff handoff-base handoff-eco handoff-base-slice handoff-base-top \
+        handoff-eco-slice handoff-eco-top
+
+handoff: handoff-base handoff-eco
+
+handoff-base: handoff-base-slice handoff-base-top
+	$(HANDOFF_SCRIPT) manifest --revision base $(HANDOFF)/base
+
+handoff-eco: handoff-eco-slice handoff-eco-top
+	$(HANDOFF_SCRIPT) manifest --revision eco $(HANDOFF)/eco
+
+handoff-base-slice:
+	$(HANDOFF_LEVEL) --level shadow_slice --layout $(SLICE_BUILD) --views $(SLICE_BUILD) --run $(SLICE_RUN) \
+	  --sdc constraints/shadow_slice --vts "$(SLICE_VTS)" --macro-libs $(SLICE_MACRO_LIB) \
+	  --out $(HANDOFF)/base/shadow_slice
+
+handoff-base-top:
+	$(HANDOFF_LEVEL) --level stress_engine --layout $(TOP_BUILD) --run $(TOP_RUN) \
+	  --sdc constraints/stress_engine --vts "$(TOP_VTS)" --macro-libs $(SLICE_BUILD)/shadow_slice_{corner}.lib \
+	  --out $(HANDOFF)/base/stress_engine
+
+handoff-eco-slice:
+	$(HANDOFF_LEVEL) --level shadow_slice --layout $(ECO_SLICE) --views $(ECO_SLICE) --run $(ECO_SLICE_RUN) \
+	  --sdc constraints/shadow_slice --vts "$(SLICE_VTS)" --macro-libs $(SLICE_MACRO_LIB) \
+	  --out $(HANDOFF)/eco/shadow_slice
+
+handoff-eco-top:
+	$(HANDOFF_LEVEL) --level stress_engine --layout $(ECO_BUILD) --run $(ECO_RUN) \
+	  --sdc constraints/stress_engine_eco --vts "$(TOP_VTS)" --macro-libs $(ECO_SLICE)/shadow_slice_{corner}.lib \
+	  --out $(HANDOFF)/eco/stress_engine
 
 clean:
 	rm -rf build/*

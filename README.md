@@ -97,7 +97,7 @@ Other targets:
 | `make top-check-test` | The floorplan check against damaged copies of the placed top |
 | `make slice-gds`, `make top-gds` | Each level routed, filled and streamed to GDS |
 | `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, then the own scripts below |
-| `make handoff` | GDS, netlist, SDC, SPEF, abstract and timing views of both levels in `build/handoff` |
+| `make handoff` | GDS, abstract, timing views at SS, TT and FF, netlist, SPEF and SDC of both levels and both revisions in `build/handoff`, with a manifest for each revision, taken from the built layouts and their sign-off runs without rebuilding them |
 | `make eco`, `make eco-gds` | The ECO revision of the top from the base's signed-off `final.odb`, to GDS in `build/stress_engine_eco` |
 | `make signoff-eco` | The sign-off command on the ECO's slice and top, then the ECO's own scripts below |
 | `make eco-checks-test` | The ECO's own scripts against damaged copies of their inputs |
