@@ -15,7 +15,18 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Timing on the routed wires
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+# The timer takes extracted parasitics only from a SPEF, so the extraction
+# is written out and read back for both corners.
+proc read_extraction {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(OUT_DB)].spef
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  file delete $spef
+}
+
+read_extraction
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -43,6 +54,10 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Shift paths need hold repair too, so scan_en is freed while it runs, as at
 # global route. The margins are small, since these are the sign-off wires.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3-$max_routing_layer 0.10
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 unset_case_analysis [get_ports scan_en]
@@ -98,7 +113,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 detailed_route -output_drc $env(REPORT_DIR)/route_eco_drc.rpt -verbose 1
 check_antennas
 
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+read_extraction
 report_worst_slack -max
 report_worst_slack -min
 report_tns
