@@ -240,7 +240,14 @@ proc route_changed {report} {
 }
 route_changed $env(REPORT_DIR)/eco_route_drc.rpt
 
+# The timer takes extracted parasitics only from a SPEF, so the extraction
+# is read back for both corners.
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $env(OUT_DB)].spef
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+file delete $spef
 report_stream "after detailed route, extracted"
 report_design_area
 
