@@ -96,7 +96,7 @@ Other targets:
 | `make top-place` | The top from synthesis to detailed placement |
 | `make top-check-test` | The floorplan check against damaged copies of the placed top |
 | `make slice-gds`, `make top-gds` | Each level routed, filled and streamed to GDS |
-| `make signoff` | Both levels rebuilt to GDS, the sign-off command on each, then the own scripts below |
+| `make signoff` | Both levels of the base rebuilt to GDS, the sign-off command on each with `--record`, the own scripts below, then the ECO revision as `make signoff-eco` |
 | `make handoff` | GDS, abstract, timing views at SS, TT and FF, netlist, SPEF and SDC of both levels and both revisions in `build/handoff`, with a manifest for each revision, taken from the built layouts and their sign-off runs without rebuilding them |
 | `make eco`, `make eco-gds` | The ECO revision of the top from the base's signed-off `final.odb`, to GDS in `build/stress_engine_eco` |
 | `make signoff-eco` | The sign-off command on the ECO's slice and top, then the ECO's own scripts below |
@@ -117,9 +117,8 @@ which has a test that shows it failing on a damaged input:
 | `scripts/eco_port_skew.py` | Port register skew of the ECO in each mode, corner and clock, no worse than the base run's | `tests/eco_checks_bad.sh` |
 
 The two ECO scripts, with `scripts/level_stats.py` on the ECO's databases,
-run in `make signoff-eco` (target `eco-checks`) rather than in `make
-signoff`, because the ECO revision is built only once the base has signed
-off.
+run in `make signoff-eco` (target `eco-checks`), which `make signoff` runs
+after the base.
 
 `build/` holds every result and is made from the committed files alone.
 
