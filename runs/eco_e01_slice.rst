@@ -26,5 +26,9 @@ die. The mutation check's three survivors (10, 12 and 108) are those that
 verification.rst lists as out of the bench's reach. The figures are in
 ``runs/signoff.csv`` under ``shadow_slice_eco``.
 
+The base slice's own sign-off was run again on the same commit, with the
+views that now carry the extracted wires (run S09, 6 cores, 20 min):
+``SIGNOFF PASS shadow_slice: 28 passed``, with the figures of run S08.
+
 The ECO revision's top has not been built, because its start is the
 base's signed-off top.
