@@ -38,4 +38,5 @@ E00   top     ECO trial   1efdc70    -24.2     -24.2      -131.5     8,129      
 T07   top     clock tree  09e5854    -18.8     -51.6      -13.4      \-          \-     4,950        top_t07_clock_tree.rst
 E01   slice   sign-off    bb467aa    +27.4     0          +2.5       0           0      2,703.7      eco_e01_slice.rst
 S09   slice   sign-off    bb467aa    +27.4     0          +2.5       0           0      2,703.7      eco_e01_slice.rst
+T08   top     clock tree  b2bd22d    -2.3      -2.3       -20.9      \-          \-     5,090        top_t08_designed_tree.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================
