@@ -29,6 +29,7 @@ set leaf_span        30.0
 set trunk_segment    42.0
 set band_loads       16
 set gate_sinks       32
+set gate_tap_loads   6
 set small_gate_cell  ICGx4
 set large_gate_cell  ICGx5
 set trunk_y          15.0
@@ -172,16 +173,15 @@ proc band {prefix tap flops} {
   return $inputs
 }
 
-# Clock gates hang on the tap beside the band buffers, since a gate is
-# slower than a buffer. Gates with more than gate_sinks registers drive
-# leaves of their own, the others drive their registers. Every gate is
-# sized up and taken to LVT. A
-# column's south band has two side buffers of its own between the tap and
-# its band buffers, which stand for the wire up to the north band.
-proc tap_loads {prefix tap flops gates {side_buffer 0}} {
+# A clock gate is slower than a buffer. Gates with more than gate_sinks
+# registers hang on the tap beside the band buffers and drive leaves of
+# their own. The others drive their registers, and hang in groups of at
+# most gate_tap_loads on gate taps beside the tap, one band buffer earlier,
+# which also keeps their wires off the tap. Every gate is sized up and
+# taken to LVT.
+proc tap_loads {chain prefix tap flops gates {side_buffer 0}} {
   if {![llength $flops] && ![llength $gates]} return
   set small {}
-  set points {}
   foreach gate $gates {
     set sinks [gate_sinks $gate]
     set inst [$gate getInst]
@@ -196,18 +196,23 @@ proc tap_loads {prefix tap flops gates {side_buffer 0}} {
       lappend small $gate
     }
   }
-  if {![llength $flops] && ![llength $small]} return
+  if {[llength $small]} {
+    set main [$::block findInst ${chain}_tap]
+    set box [$main getBBox]
+    set entries [lmap gate $small { concat [list $gate] [location $gate] }]
+    foreach cluster [clusters $entries $::gate_tap_loads 1e9] {
+      set index [llength [gate_taps $chain]]
+      set net [clock_buffer ${chain}_gate_tap_$index $::tap_cell [[$main findITerm A] getNet] \
+        [expr {[$box xMax] / double($::dbu) + 1.0 + $index}] [expr {[$box yMin] / double($::dbu)}]]
+      foreach entry $cluster { [lindex $entry 0] connect $net }
+    }
+  }
+  if {![llength $flops]} return
   set feed $tap
   if {$side_buffer} {
-    set side_net [clock_buffer ${prefix}_side_1 $::band_cell NULL 0 0]
-    set feed $side_net
+    set feed [clock_buffer ${prefix}_side_1 $::band_cell NULL 0 0]
   }
-  foreach gate $small { $gate connect $feed }
-  if {[llength $flops]} {
-    lassign [centroid [band $prefix $feed $flops]] x y
-  } else {
-    lassign [centroid [lmap gate $small { location $gate }]] x y
-  }
+  lassign [centroid [band $prefix $feed $flops]] x y
   if {$side_buffer} {
     set side [$::block findInst ${prefix}_side_1]
     $side setLocation [um $x] [um $y]
@@ -302,6 +307,7 @@ proc change_chain {name step} {
     set net [clock_buffer ${name}_delay_[expr {$stages + 1}] $::delay_cell $input \
       [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
     [$tap findITerm A] connect $net
+    follow_tap $name
     return 1
   }
   if {$stages > 0} {
@@ -312,6 +318,7 @@ proc change_chain {name step} {
     odb::dbInst_destroy $last
     odb::dbNet_destroy $output
     [$tap findITerm A] connect $input
+    follow_tap $name
     return 1
   }
   if {[regexp {^(.*)_centre$} $name -> clock] && [centre_depth $clock] > 1} {
@@ -326,6 +333,20 @@ proc change_chain {name step} {
     return 1
   }
   return 0
+}
+
+# The gate taps stay beside their tap when a chain changes.
+proc gate_taps {name} {
+  set found {}
+  while {[set inst [$::block findInst ${name}_gate_tap_[llength $found]]] ne "NULL"} { lappend found $inst }
+  return $found
+}
+
+proc follow_tap {name} {
+  foreach gate_tap [gate_taps $name] {
+    [$gate_tap findITerm A] disconnect
+    [$gate_tap findITerm A] connect [[[$::block findInst ${name}_tap] findITerm A] getNet]
+  }
 }
 
 proc input_iterms {net} {
@@ -415,8 +436,8 @@ proc build_clock {clock stages centre_stages} {
     foreach side {north south} {
       set side_flops [expr {[dict exists $sinks $tap,$side,flops] ? [dict get $sinks $tap,$side,flops] : {}}]
       set side_gates [expr {[dict exists $sinks $tap,$side,gates] ? [dict get $sinks $tap,$side,gates] : {}}]
-      set prefix [expr {$tap eq "centre" ? "${clock}_centre" : "${clock}_column_$tap"}]
-      tap_loads ${prefix}_$side $tap_net $side_flops $side_gates \
+      set chain [expr {$tap eq "centre" ? "${clock}_centre" : "${clock}_column_$tap"}]
+      tap_loads $chain ${chain}_$side $tap_net $side_flops $side_gates \
         [expr {$side eq "south" && $tap ne "centre"}]
     }
   }
@@ -493,25 +514,39 @@ proc balance {clock chains measure} {
   }
 }
 
-# The last delay stage of every column chain takes the cell of the list
-# that brings the two levels' means closest.
+# The last delay stage of every chain takes the cell of the list that
+# brings the offset closest to zero, with the chains as they are and with
+# one stage more or less, on the side where the offset changes sign.
 proc trim {clock chains measure} {
   set best ""
-  foreach cell $::delay_cells {
-    foreach name $chains {
-      set stages [chain_stages $name]
-      if {!$stages} return
-      set inst [$::block findInst ${name}_delay_$stages]
-      $inst swapMaster [[ord::get_db] findMaster $cell]
+  foreach round {0 1} {
+    set stages [chain_stages [lindex $chains 0]]
+    if {!$stages} break
+    foreach cell $::delay_cells {
+      foreach name $chains {
+        [$::block findInst ${name}_delay_[chain_stages $name]] swapMaster [[ord::get_db] findMaster $cell]
+      }
+      estimate_parasitics -placement
+      set offset [{*}$measure]
+      puts [format "cts: %s %d stages, last %s, offset %+.1f ps at SS" $clock $stages $cell $offset]
+      if {$best eq "" || abs($offset) < abs([lindex $best 2])} { set best [list $stages $cell $offset] }
     }
-    estimate_parasitics -placement
-    set offset [{*}$measure]
-    puts [format "cts: %s last delay stage %s, offset %+.1f ps at SS" $clock $cell $offset]
-    if {$best eq "" || abs($offset) < abs([lindex $best 1])} { set best [list $cell $offset] }
+    if {abs([lindex $best 2]) <= $::balance_window || $round} break
+    set step [expr {[lindex $best 2] > 0 ? 1 : -1}]
+    if {$step < 0 && $stages < 2} break
+    foreach name $chains {
+      [$::block findInst ${name}_delay_$stages] swapMaster [[ord::get_db] findMaster $::delay_cell]
+      change_chain $name $step
+    }
+    detailed_placement
   }
+  lassign $best stages cell
   foreach name $chains {
-    set inst [$::block findInst ${name}_delay_[chain_stages $name]]
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    set last [$::block findInst ${name}_delay_[chain_stages $name]]
+    $last swapMaster [[ord::get_db] findMaster $::delay_cell]
+    while {[chain_stages $name] > $stages} { change_chain $name -1 }
+    while {[chain_stages $name] < $stages} { change_chain $name 1 }
+    [$::block findInst ${name}_delay_$stages] swapMaster [[ord::get_db] findMaster $cell]
   }
   detailed_placement
 }

@@ -11,22 +11,27 @@ line in SRAM and raise `err_trigger` within 10 cycles of a failing record.
 The design is built in ASAP7 for 900 MHz as a top level (`stress_engine`)
 over eight copies of one hardened partition (`shadow_slice`).
 
-![Routed stress_engine with its eight slices, run T05](runs/stress_engine_routed.png)
+![Routed stress_engine with its eight slices, run T05 (previous RTL)](runs/stress_engine_routed.png)
 
 The design is not signed off. The slice (`shadow_slice`) is routed to GDS
-and passes its full sign-off run on the current RTL (run S08). The top's
-last routed sign-off run (run T05) was made on the RTL before the changes
-of the second design review. It passed routing and DRC but missed setup by
-195 ps, hold by 43 ps, the skew at its port registers and the transition
-limit at 287 pins, and its power and drop analysis did not run. The top
-has been rebuilt on the current RTL with the fixes for those misses up to
-global routing (run T06), with no overflow and setup within 0.4 ps, but
-hold misses by 131 ps on the stream input registers, whose clock leaf
-arrives late. It is not yet routed again. Every open item is listed in
-`signoff/pending` with its figure. The ECO revision's stages, sign-off
-configurations and own checks are written and wait for a signed-off base.
-Tried on run T06's global route (run E00), they leave `trace3_ready` 24 ps
-short of its new budget, with its register clocked 88 ps late.
+and passes its full sign-off on the current RTL and flow (runs S08 and
+S09), and the ECO revision's slice, the base slice unchanged, passes too
+(run E01). The top was rebuilt on the current RTL with each request agent
+held over its stop, stream 3's port cells east of the trace cluster's
+centre, the slice's tap master and the slice views that now carry their
+extracted wires (run T08). Its clock trees are built from the floorplan:
+a matched trunk to a node under each slice pin, and delay chains to the
+column and centre taps that the flow sets against the slices' mean flop
+latency. At the tree stage the two levels' means meet within 0.3 ps at SS
+and 13 ps at FF, hold repair needs 2,226 buffers (3,469 with the stock
+tree of run T06), and setup is -2.3 ps and hold -20.9 ps on placement
+parasitics. The top's registers still spread over 126 ps, the north band
+of columns 3 and 4 being late behind their clock gates, so the 40 ps share
+of the skew budget is not met. The top is not yet routed on this flow,
+and its last routed sign-off (run T05) was on the previous RTL. The ECO
+revision's stages, sign-off configurations and own checks are written and
+wait for a signed-off base (trial on run T06's global route, run E00).
+Every open item is listed in `signoff/pending` with its figure.
 
 The RTL was first frozen at commit dc58644 and is frozen again at commit
 bdcbbdd, after the three cases of the second design review that held and
@@ -41,10 +46,10 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup +27.4 ps, hold +2.5 ps at FF, routed and extracted | S08 |
-| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup -194.7 ps on clock gate enables, 183 endpoints (previous RTL); on the changed RTL -0.4 ps at global route, hold -131.5 ps at FF on the stream input registers behind a late clock leaf | T05, T06, pending |
+| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup -194.7 ps on clock gate enables (previous RTL); on the current RTL and flow -2.3 ps after the tree stage, on placement parasitics | T05, T08, pending |
 | Scan shift | 100 MHz | placed WNS +5.09 ns at the top | T02 |
-| Hold | at FF | slice +2.5 ps (sign-off); top -43.0 ps on scan inputs (old RTL) | S08, T05, pending |
-| Clock skew across the hierarchy | at most 100 ps | slices' registers balanced to the top's mean within 5 ps at SS (tree stage); flat measurement not yet run | T04, pending |
+| Hold | at FF | slice +2.5 ps (sign-off); top -20.9 ps after the tree stage on the trace input registers, on placement parasitics | S08, T08, pending |
+| Clock skew across the hierarchy | at most 100 ps (level means within 10 ps, top flops within 40 ps, slice flops within 35 ps of their mean) | tree stage: level means 0.3 ps apart at SS and 13 ps at FF; the top's registers spread over 126 ps (491 to 617 ps); a slice's flops lie within -32 and +27 ps of their mean in its own extraction; flat measurement not yet run | T08, S08, pending |
 | Port budgets, base | req 0.444, trace 0.500, err_trigger 0.556 ns | met in T02's WNS | T02 |
 | Port budgets, ECO values at base pins | req 0.556, trace 0.611 ns | least slack +36.5 ps (`req*_ready`) | T02 |
 | Events checked | at least 3,960 per 1,000 cycles | 4,000 | bench `workload`, bdcbbdd |
@@ -61,7 +66,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | SLVT share | at most 25% at each level | slice 0%, top 9.6% of cells (8.8% of area) | S06, T05 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 19, top 30 and 18; the five survivors are listed in verification.rst as out of the bench's reach | sign-off checks of bench dc9609f |
 | DRC, LVS, antennas | no errors | slice: no DRC marker beyond a stock block, lvs passes as a trace of metal to the cells' pins (the kit has no device deck); top: lvs finds 1,216 n-wells without a tap inside the slices, which have a tap master other than the top's (the top now places the slice's, not yet rerun); the kit has no antenna rules | S06, T05, pending |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (27 checks) on the current RTL | S08 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) on the current RTL and flow; the ECO revision's slice, unchanged, SIGNOFF PASS (29 checks) | S08, S09, E01 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed (routing and DRC among them); fails structure (since listed under `[[allow]]`), grid, lvs, electrical, parasitics, clocks, slack; power and ir do not run | T05, pending |
 | Scan shift through every chain | all chains | all 7 chains of the routed top pass (8,128, 8,128, 8,128, 816, 2,243, 2,242, 103 stages) | T05 |
 
