@@ -333,14 +333,15 @@ north band (the agent over its stop) and, through two side buffers that
 stand for the wire up to the north band, in the south band. A centre node
 with the same number of trunk buffers, run to and fro along the band,
 has a chain and tap of its own for the router and the trace port
-cluster. Clock gates hang on the tap beside the band buffers, because a
-gate is slower than a buffer. A gate with more than 32 registers drives
-leaf buffers, the others drive their registers. `ring_clk`
+cluster. A clock gate is slower than a buffer. A gate with more than 32
+registers hangs on the tap beside the band buffers and drives leaf
+buffers. The others drive their registers and hang, at most six to a
+buffer, on gate taps beside the tap, one band buffer earlier. `ring_clk`
 is built the same way from its west pin, fed to the centre of the south
 band, with its one tap at the centre. The chains are set by the flow. At
-SS, the number of stages and the cell of the last stage bring the two
-levels' means together, and the centre chain is set against the
-columns. Each ring node crosses
+SS, the centre chain is first set against the columns, and then the
+number of stages of every chain and the cell of their last stage bring
+the two levels' means together. Each ring node crosses
 into `core_clk` by a four-phase request and acknowledge through two-flop
 synchronizers, with the address and data held stable while the request is
 up and the read data held while the acknowledge is up.

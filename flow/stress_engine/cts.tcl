@@ -516,39 +516,46 @@ proc balance {clock chains measure} {
 
 # The last delay stage of every chain takes the cell of the list that
 # brings the offset closest to zero, with the chains as they are and with
-# one stage more or less, on the side where the offset changes sign.
+# one stage more or less each, on the side where the offset changes sign.
 proc trim {clock chains measure} {
+  set base {}
+  foreach name $chains { dict set base $name [chain_stages $name] }
   set best ""
+  set delta 0
   foreach round {0 1} {
-    set stages [chain_stages [lindex $chains 0]]
-    if {!$stages} break
     foreach cell $::delay_cells {
-      foreach name $chains {
-        [$::block findInst ${name}_delay_[chain_stages $name]] swapMaster [[ord::get_db] findMaster $cell]
-      }
+      foreach name $chains { set_last_stage $name $cell }
       estimate_parasitics -placement
       set offset [{*}$measure]
-      puts [format "cts: %s %d stages, last %s, offset %+.1f ps at SS" $clock $stages $cell $offset]
-      if {$best eq "" || abs($offset) < abs([lindex $best 2])} { set best [list $stages $cell $offset] }
+      puts [format "cts: %s %+d stages, last %s, offset %+.1f ps at SS" $clock $delta $cell $offset]
+      if {$best eq "" || abs($offset) < abs([lindex $best 2])} { set best [list $delta $cell $offset] }
     }
     if {abs([lindex $best 2]) <= $::balance_window || $round} break
     set step [expr {[lindex $best 2] > 0 ? 1 : -1}]
-    if {$step < 0 && $stages < 2} break
+    if {$step < 0 && [tcl::mathfunc::min {*}[dict values $base]] < 2} break
     foreach name $chains {
-      [$::block findInst ${name}_delay_$stages] swapMaster [[ord::get_db] findMaster $::delay_cell]
+      set_last_stage $name $::delay_cell
       change_chain $name $step
     }
+    incr delta $step
     detailed_placement
   }
-  lassign $best stages cell
+  lassign $best delta cell
   foreach name $chains {
-    set last [$::block findInst ${name}_delay_[chain_stages $name]]
-    $last swapMaster [[ord::get_db] findMaster $::delay_cell]
+    set_last_stage $name $::delay_cell
+    set stages [expr {[dict get $base $name] + $delta}]
     while {[chain_stages $name] > $stages} { change_chain $name -1 }
     while {[chain_stages $name] < $stages} { change_chain $name 1 }
-    [$::block findInst ${name}_delay_$stages] swapMaster [[ord::get_db] findMaster $cell]
+    set_last_stage $name $cell
   }
   detailed_placement
+}
+
+proc set_last_stage {name cell} {
+  set stages [chain_stages $name]
+  if {$stages} {
+    [$::block findInst ${name}_delay_$stages] swapMaster [[ord::get_db] findMaster $cell]
+  }
 }
 
 proc level_offset {clock latency} {
