@@ -63,4 +63,27 @@ the pins that repair must not touch. Launch at the mean clock arrival
 against capture at the register, each with 5% variation on about 540 ps
 of insertion, costs them about 40 ps.
 
-The run went on to global routing on this tree.
+Global routing on this tree was stopped in its setup repair, once a
+trial of the changed tree had shown the fix. The trial ran the tree stage
+of commit 7833ddf, up to its arrival table and without repair, on run
+T08's placed database, outside make. The small clock gates hang on gate
+taps of at most six, and the trim of the chains also tries one stage more
+or less, which the stage of run T08 could not. Its figures before repair,
+on placement parasitics, are listed below.
+
+======================  ====================  ====================
+Group (core_clk, ps)    SS mean (range)       FF mean (range)
+======================  ====================  ====================
+West agents             546 (521 to 559)      333 (319 to 344)
+East agents             540 (507 to 552)      328 (309 to 338)
+Router and streams      545 (525 to 558)      321 (310 to 336)
+Other top registers     538 (506 to 579)      331 (306 to 372)
+All top registers       542 (506 to 579)      327 (306 to 372)
+Slice flops (mean)      544                   325
+======================  ====================  ====================
+
+Every top register then lies within 37 ps of the top's mean at SS, and
+the two levels' means lie 2.1 ps apart at SS and 2.0 ps at FF. The
+latest registers are those of the agents' configuration clock gates at
+the centre of the north band (579 ps). The top is built again from the
+tree stage on this flow (run T09).
