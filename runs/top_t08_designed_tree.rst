@@ -85,5 +85,7 @@ Slice flops (mean)      544                   325
 Every top register then lies within 37 ps of the top's mean at SS, and
 the two levels' means lie 2.1 ps apart at SS and 2.0 ps at FF. The
 latest registers are those of the agents' configuration clock gates at
-the centre of the north band (579 ps). The top is built again from the
+the centre of the north band (579 ps at SS). At FF they come 45 ps after
+the mean, 5 ps over the share, because the wire of their gate taps does
+not scale with the cells. The top is built again from the
 tree stage on this flow (run T09).
