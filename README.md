@@ -25,9 +25,13 @@ column and centre taps that the flow sets against the slices' mean flop
 latency. At the tree stage the two levels' means meet within 0.3 ps at SS
 and 13 ps at FF, hold repair needs 2,226 buffers (3,469 with the stock
 tree of run T06), and setup is -2.3 ps and hold -20.9 ps on placement
-parasitics. The top's registers still spread over 126 ps, the north band
-of columns 3 and 4 being late behind their clock gates, so the 40 ps share
-of the skew budget is not met. The top is not yet routed on this flow,
+parasitics. Its registers still spread over 126 ps, the north band of
+columns 3 and 4 being late behind their clock gates. With those gates on
+gate taps of their own, a trial of the tree stage on the same placement
+puts every top register within 37 ps of the mean at SS (45 ps at FF,
+against the 40 ps share) and the levels' means within 2.1 ps. The top is
+being built again from the tree stage on that flow (run T09), and is not
+yet routed on it,
 and its last routed sign-off (run T05) was on the previous RTL. The ECO
 revision's stages, sign-off configurations and own checks are written and
 wait for a signed-off base (trial on run T06's global route, run E00).
