@@ -30,12 +30,12 @@ columns 3 and 4 being late behind their clock gates. With those gates on
 gate taps of their own, a trial of the tree stage on the same placement
 puts every top register within 37 ps of the mean at SS (45 ps at FF,
 against the 40 ps share) and the levels' means within 2.1 ps. The top is
-being built again from the tree stage on that flow (run T09), and is not
-yet routed on it,
-and its last routed sign-off (run T05) was on the previous RTL. The ECO
-revision's stages, sign-off configurations and own checks are written and
-wait for a signed-off base (trial on run T06's global route, run E00).
-Every open item is listed in `signoff/pending` with its figure.
+being built again from the tree stage on that flow (run T09) and is not
+yet routed on it. Its last routed sign-off (run T05) was on the previous
+RTL. The ECO revision's stages, sign-off configurations and own checks
+are written and wait for a signed-off base (trial on run T06's global
+route, run E00). Every open item is listed in `signoff/pending` with its
+figure.
 
 The RTL was first frozen at commit dc58644 and is frozen again at commit
 bdcbbdd, after the three cases of the second design review that held and
