@@ -14,6 +14,11 @@ of commit b2bd22d). The small clock gates hang on the column taps in this
 run. The tree stage took 78 min, most of it in the balance's arrival
 measurements and in hold repair with ``scan_en`` free.
 
+The floorplan check passes every rule on the placed database, among them
+``stream3_east`` (150 cells) and ``agents_over_stops``, and
+``tests/floorplan_check_bad.sh`` on it shows each of its nine damaged
+copies failing on its own rule.
+
 The stage chose 6 stages for the centre chain and 3 for the column
 chains, each ending in a BUFx4 (RVT):
 
