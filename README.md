@@ -23,9 +23,10 @@ extracted wires (run T08). Its clock trees are built from the floorplan:
 a matched trunk to a node under each slice pin, and delay chains to the
 column and centre taps that the flow sets against the slices' mean flop
 latency. At the tree stage the two levels' means meet within 0.3 ps at SS
-and 13 ps at FF, hold repair needs 2,226 buffers (3,469 with the stock
-tree of run T06), and setup is -2.3 ps and hold -20.9 ps on placement
-parasitics. Its registers still spread over 126 ps, the north band of
+and 13 ps at FF, and setup is -2.3 ps and hold -20.9 ps on placement
+parasitics. Hold repair after the tree needs 506 buffers with `scan_en`
+held (run T07), against 3,469 with the stock tree (run T06), and 2,226
+with `scan_en` free for the shift paths (run T08). Its registers still spread over 126 ps, the north band of
 columns 3 and 4 being late behind their clock gates. With those gates on
 gate taps of their own, a trial of the tree stage on the same placement
 puts every top register within 37 ps of the mean at SS (45 ps at FF,
