@@ -46,8 +46,14 @@ for {set stream 0} {$stream < 4} {incr stream} {
 # global placer here (GPL-0304, with no free area seen in the fence), so
 # each agent's registers and its request port-open register are packed
 # over its stop instead, with two free slots after each, and held for
-# global placement. Synthesis kept no names on the agents' gates, which
-# follow their registers. The registers are released afterwards, so that
+# global placement. The agent's configuration registers (control, mix
+# and seed, 75 a stop) are packed with it: left free they sat halfway to
+# the centre (median x 290 um for agents 0 to 3, 485 um for 4 to 7), and
+# the gates that join them to the agent's ready port went with them, so
+# that req7_ready ran from x 755 um to 527 um and back to agent 7 at
+# 739 um, -30.9 ps against the ECO's 556 ps budget at run T11's global
+# route. Synthesis kept no names on the agents' gates, which follow their
+# registers. The registers are released afterwards, so that
 # repair and detailed placement move them like any other cell.
 set block     [ord::get_db_block]
 set slice_top 0
@@ -62,7 +68,8 @@ for {set stop 0} {$stop < 8} {incr stop} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match "u_agent${stop}.*" $name] ||
-        ([regexp {^request_open\\?\[([0-9]+)\\?\]} $name -> index] && $index == $stop)} {
+        ([regexp {^request_open\\?\[([0-9]+)\\?\]} $name -> index] && $index == $stop) ||
+        ([regexp {^u_registers\.g_agent\\?\[([0-9]+)\\?\]\.} $name -> index] && $index == $stop)} {
       lappend members $inst
     }
   }
