@@ -54,7 +54,7 @@ eco: eco-slice
 	  -- env $(ECO_ENV) IN_DB=$(ECO_BASE_DB) OUT_DB=$(ECO_BUILD)/eco_pins.odb REPORT_DIR=$(ECO_REPORTS) \
 	  openroad -no_init -exit flow/stress_engine/eco_pins.tcl
 	$(TOP_STAGE) --name eco --out $(ECO_BUILD)/eco.odb \
-	  --in flow/stress_engine/eco.tcl $(TOP_SCRIPTS) $(ECO_VIEWS) $(ECO_FUNC_SDC) \
+	  --in flow/stress_engine/eco.tcl flow/stress_engine/extraction.tcl flow/stress_engine/extract_spef.tcl $(TOP_SCRIPTS) $(ECO_VIEWS) $(ECO_FUNC_SDC) \
 	  --after $(ECO_BUILD)/eco_pins.odb --log $(ECO_LOGS)/eco.log --quiet \
 	  -- env $(ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) IN_DB=$(ECO_BUILD)/eco_pins.odb OUT_DB=$(ECO_BUILD)/eco.odb \
 	  SDC=$(ECO_FUNC_SDC) REPORT_DIR=$(ECO_REPORTS) \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 open_stage $env(IN_DB)
 set_dont_use [get_lib_cells $env(DONT_USE)]
 
@@ -240,14 +241,8 @@ proc route_changed {report} {
 }
 route_changed $env(REPORT_DIR)/eco_route_drc.rpt
 
-# The timer takes extracted parasitics only from a SPEF, so the extraction
-# is read back for both corners.
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $env(OUT_DB)].spef
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
-file delete $spef
+# The extraction runs in a process of its own (extraction.tcl).
+read_extraction
 report_stream "after detailed route, extracted"
 report_design_area
 

@@ -5,7 +5,10 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] trace_ports.tcl]
 source [file join [file dirname [info script]] trace_hold.tcl]
+source [file join [file dirname [info script]] estimate_rc.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 open_stage $env(IN_DB)
+scale_layer_capacitance $estimate_factor
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_dont_use [get_lib_cells $env(DONT_USE)]
@@ -35,17 +38,14 @@ puts "route_eco: $renamed nets named like a cell renamed"
 # ----------------------------------------------------------------------------
 # Timing on the routed wires
 # ----------------------------------------------------------------------------
-# The timer takes extracted parasitics only from a SPEF, so the extraction
-# is written out and read back for both corners.
-proc read_extraction {} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef [file rootname $::env(OUT_DB)].spef
-  write_spef $spef
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
-  file delete $spef
-}
-
+# Repair re-estimates the nets that it changes from their global routes
+# (with the layer capacitance of estimate_rc.tcl); without an estimate to
+# start from it used wire load models (EST-0027 in run T10). Every net
+# keeps its extracted parasitics until repair changes it.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
 read_extraction
 report_worst_slack -max
 report_worst_slack -min
@@ -74,8 +74,6 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Shift paths need hold repair too, so scan_en is freed while it runs, as at
 # global route. The margins are small, since these are the sign-off wires.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3-$max_routing_layer 0.10
 global_route -start_incremental
