@@ -8,8 +8,6 @@
 # routed top lost the 171 ps that repair had won on the estimate. Repair
 # on global routes works against the layer capacitance raised by that
 # ratio, at global route and for the nets that the routed repair changes.
-# route_global.tcl still holds this loop inline, as run T11 ran it; it
-# takes this file at its next change.
 proc scale_layer_capacitance {factor} {
   set matched 0
   set rc [open $::env(PLATFORM_DIR)/setRC.tcl]

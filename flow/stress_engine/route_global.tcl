@@ -5,24 +5,10 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] trace_ports.tcl]
 source [file join [file dirname [info script]] trace_hold.tcl]
+source [file join [file dirname [info script]] estimate_rc.tcl]
 open_stage $env(IN_DB)
 
-# Over run T10's nets of more than 5 fF of estimated wire, the routed
-# extraction gave 1.13 to 1.20 times the capacitance that the platform's
-# layer values estimate at global route (medians 1.19 to 1.24), and the
-# routed top lost the 171 ps that repair had won on the estimate. Repair
-# here works against the layer capacitance raised by that ratio.
-set estimate_factor 1.2
-set matched 0
-set rc [open $env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $rc] \n] {
-  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
-    set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $estimate_factor}]
-    incr matched
-  }
-}
-close $rc
-if {$matched != 6} { error "route_global: $matched of the layers M2 to M7 found in setRC.tcl" }
+scale_layer_capacitance $estimate_factor
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_dont_use [get_lib_cells $env(DONT_USE)]
