@@ -87,7 +87,11 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
 foreach net $trace_nets { $net setDoNotTouch 1 }
-repair_timing -setup -setup_margin 0
+# Setup repair keeps every buffer. Removing one joins two nets, and the
+# incremental global router stopped on that in run T13's first attempt (GRT-0013, net net18492 not
+# present in FastRouteCore structures when merged with net18491, both
+# routed nets that no repair had touched).
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 
 # New cells are legalized with the trace port cells held.
 set held {}
