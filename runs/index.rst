@@ -44,4 +44,7 @@ T09   top     global rt.  986dc85    -101.7    -1,133.9   -10.7      0          
 T10   top     global rt.  482bf8f    +4.9      0          -13.2      0           \-     \-           top_t10_resistance_aware.rst
 T10   top     routed      ab0ccd4    -166.7    -44,494.2  -26.0      0           1      \-           top_t10_resistance_aware.rst
 T10   top     route ECO   ab0ccd4    -23.5     -23.5      +5.0       \-          \-     \-           top_t10_resistance_aware.rst
+T11   top     global rt.  5b5f8f2    -30.9     -69.9      -3.3       0           \-     \-           top_t11_measured_capacitance.rst
+T12   top     clock tree  0c3110d    +20.4     0          -35.5      \-          \-     \-           top_t12_agent_registers.rst
+T13   top     route ECO   2a3e42a    \-        \-         \-         \-          \-     \-           top_t13_routed_repair.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================
