@@ -248,7 +248,8 @@ trace_ports            One buffer per trace pin net (after one repeater on
                        slice row
 stream3_east           Stream 3's port buffers, ready gate and registers
                        starting east of the die centre
-agents_over_stops      Each request agent's registers at a median x within
+agents_over_stops      Each request agent's registers, and apart from them
+                       its configuration registers, at a median x within
                        20 um of its stop, all above the slice row
 scan_inputs            Every scan flop's SI driven
 scan_chains            Each chain from its scan_in to its scan_out, one
@@ -260,7 +261,8 @@ scan_chains            Each chain from its scan_in to its scan_out, one
 (a rotated slice, a wide channel, a moved trace buffer, a cell in the
 keep-out, a request pin on the south edge, a pin in the free east end, an
 open scan input, a register at stream 3's ready gate 5 um west of the
-centre and agent 0's registers at x = 250 um) and requires each to fail on its rule,
+centre, agent 0's registers at x = 250 um and agent 0's configuration
+registers at x = 250 um) and requires each to fail on its rule,
 while the good database passes.
 
 9 ECO revision

@@ -406,24 +406,25 @@ def check_agents(results, block, targets):
     band_bottom = max(macros, default=0)
     registers = [inst for inst in block.getInsts() if is_register(inst)]
     first, last = rules["range"]
+    offset_index, divisor = rules["centre"]
     for index in range(first, last + 1):
-        pattern = rules["instances"].replace("{k}", str(index))
-        members = [inst for inst in registers if matches(inst.getName(), [pattern])]
-        if not members:
-            problems.append(f"{pattern}: no registers")
-            continue
-        offset_index, divisor = rules["centre"]
         stop = (index + offset_index) / divisor * width
-        positions = sorted(centre(inst.getBBox())[0] for inst in members)
-        count = len(positions)
-        median = (positions[(count - 1) // 2] + positions[count // 2]) / 2
-        if abs(median - stop) > tolerance:
-            problems.append(f"{pattern}: median x {microns(block, median):.1f} um, "
-                            f"stop {microns(block, stop):.1f} um")
-        south = [inst for inst in members if inst.getBBox().yMin() < band_bottom]
-        if south:
-            problems.append(f"{pattern}: {len(south)} of {count} registers below the north band, "
-                            f"e.g. {south[0].getName()}")
+        for template in rules["instances"]:
+            pattern = template.replace("{k}", str(index))
+            members = [inst for inst in registers if matches(inst.getName(), [pattern])]
+            if not members:
+                problems.append(f"{pattern}: no registers")
+                continue
+            positions = sorted(centre(inst.getBBox())[0] for inst in members)
+            count = len(positions)
+            median = (positions[(count - 1) // 2] + positions[count // 2]) / 2
+            if abs(median - stop) > tolerance:
+                problems.append(f"{pattern}: median x {microns(block, median):.1f} um, "
+                                f"stop {microns(block, stop):.1f} um")
+            south = [inst for inst in members if inst.getBBox().yMin() < band_bottom]
+            if south:
+                problems.append(f"{pattern}: {len(south)} of {count} registers below the north band, "
+                                f"e.g. {south[0].getName()}")
     results.record("agents_over_stops", problems)
 
 

@@ -105,6 +105,16 @@ def agent_off_stop(block):
         sys.exit("no register of u_agent0 found")
 
 
+def configuration_off_stop(block):
+    moved = 0
+    for inst in block.getInsts():
+        if inst.getName().startswith("u_registers.g_agent\\[0\\].") and inst.findITerm("CLK") is not None:
+            place(inst, micron(block, 250.0), inst.getLocation()[1])
+            moved += 1
+    if not moved:
+        sys.exit("no configuration register of agent 0 found")
+
+
 def open_scan_input(block):
     for inst in block.getInsts():
         if inst.getMaster().getName().startswith("SDF"):
@@ -123,6 +133,7 @@ CASES = {
     "open_scan_input": open_scan_input,
     "stream3_west_register": stream3_west_register,
     "agent_off_stop": agent_off_stop,
+    "configuration_off_stop": configuration_off_stop,
 }
 
 

@@ -65,6 +65,7 @@ trace_pin_east_end     pin_positions
 open_scan_input        scan_inputs
 stream3_west_register  stream3_east
 agent_off_stop         agents_over_stops
+configuration_off_stop agents_over_stops
 CASES
 
 exit $status
