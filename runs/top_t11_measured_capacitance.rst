@@ -69,3 +69,17 @@ against stops at 49 to 737 um), since only the agents' own registers are
 packed over their stops. Sizing cannot recover the two crossings; the
 placement stage of the next run packs each agent's 75 configuration
 registers with the agent.
+
+Detailed route
+==============
+
+The detailed route (commit 5b5f8f2's ``route_detail.tcl``, 14 threads)
+started at 09:27 from the global route above. Its violation reports
+after iterations 5 and 10 held 373 and 124 violations (run T10: 288 and
+55); the 124 were 43 shorts, 39 end-of-line keep-outs, 25 metal
+spacings, 7 end-of-line spacings, 5 cut shorts and 5 cut spacings.
+After iteration 10 one worker routed alone, at one thread, for more
+than 80 minutes, and the stage had not finished when the session ended,
+so run T11 has no routed database and no extraction. The main build
+has since taken run T12's placement, so run T11's route is not taken
+further.

@@ -19,7 +19,8 @@ with them (``req7_ready`` -30.9 ps at global route, run T11). The
 stage databases were then copied into the main build, where make finds
 them up to date for commit 0c3110d.
 
-The global route stage was not started in this session.
+The global route stage was started in the main build (commit 0c3110d,
+8 threads) and had not finished when the session ended.
 
 Placement
 =========
