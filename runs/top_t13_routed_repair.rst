@@ -61,8 +61,8 @@ buffers on 116 nets where wire load models had placed 92.
 Runs of the stage
 =================
 
-Both attempts ran ``route_eco.tcl`` on run T10's routed database, on 6
-threads, with the extraction in its own process (which read setup
+The attempts ran ``route_eco.tcl`` on run T10's routed database, on 6
+threads (the third on 8), with the extraction in its own process (which read setup
 -166.71 ps, hold -25.98 ps and TNS -44.5 ns, run T10's figures):
 
 ========================  ===================  ======================================
@@ -77,9 +77,12 @@ Hold repair               432 buffers,         325 buffers, to +5.0 ps
 Setup repair              -166.7 to -23.5 ps   first attempt (commit 20d81b3):
                                                stopped at GRT-0013 on its first
                                                buffer removal; second attempt
-                                               (commit 2a3e42a, buffers kept):
-                                               stopped unfinished at the end of
-                                               the session, in setup repair
+                                               and third (commit 2a3e42a,
+                                               buffers kept): stopped unfinished,
+                                               in setup repair, the second to
+                                               leave the machine to run T11's
+                                               route, the third at the end of
+                                               the session
 ========================  ===================  ======================================
 
 The first attempt stopped in setup repair with ``[ERROR GRT-0013] Net
