@@ -593,8 +593,10 @@ proc register_group {name} {
   return "other top registers"
 }
 
+set ::arrival_estimate placement
 proc arrival_table {clock} {
-  estimate_parasitics -placement
+  puts "cts: arrival on $::arrival_estimate estimates"
+  estimate_parasitics -$::arrival_estimate
   sta::worst_slack_cmd max
   set times {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -631,6 +633,104 @@ proc arrival_table {clock} {
 }
 
 foreach clock {core_clk ring_clk} { arrival_table $clock }
+
+# ----------------------------------------------------------------------------
+# Balance on global routes
+# ----------------------------------------------------------------------------
+# Balanced on M5 estimates, run T15's tree read on its global routes (the
+# route stage's layers and capacitance) with the top's registers 16.0 ps
+# after the slices' flops at SS and 13.4 ps at FF for core_clk, and 6.8
+# and 18.0 ps for ring_clk, against 10 ps allowed: the chains, taps, band
+# and leaf nets route on M4 and M5 with vias and detours that the M5
+# estimate leaves out, and the wire share of the top's side grows at FF,
+# where the cells are faster. So the whole design is routed globally here,
+# as the route stage will route it, and every chain of a clock gets one
+# stage more, none or one less, with the last stage of each cell of the
+# list; the choice whose worse corner lies nearest zero is kept.
+source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] estimate_rc.tcl]
+
+proc level_offsets {clock} {
+  set offsets {}
+  foreach corner {ss ff} file [list $::env(SLICE_CLOCK_SS) $::env(SLICE_CLOCK_FF)] {
+    lappend offsets [expr {[slice_mean $clock $corner [slice_latency $file $clock]] \
+      - [mean_clock_arrival $clock $corner]}]
+  }
+  return $offsets
+}
+
+proc worse_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+}
+
+# Moves every chain by step stages, with the global routes kept up to date.
+proc routed_step {chains step} {
+  if {!$step} return
+  global_route -start_incremental
+  foreach name $chains {
+    set_last_stage $name $::delay_cell
+    for {set count 0} {$count < abs($step)} {incr count} {
+      if {![change_chain $name [expr {$step > 0 ? 1 : -1}]]} {
+        error "cts: chain $name cannot take $step stages"
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+
+# A chain is one stage shorter by its last delay stage, or a centre chain
+# without stages by its last trunk buffer.
+proc can_shorten {chains} {
+  foreach name $chains {
+    if {[chain_stages $name]} continue
+    if {[regexp {^(.*)_centre$} $name -> clock] && [centre_depth $clock] > 1} continue
+    return 0
+  }
+  return 1
+}
+
+proc routed_trim {clock chains} {
+  set cells [expr {[tcl::mathfunc::min {*}[lmap name $chains { chain_stages $name }]] ? $::delay_cells : [list $::delay_cell]}]
+  set best ""
+  set at 0
+  foreach delta {0 -1 1} {
+    if {$delta < 0 && ![can_shorten $chains]} continue
+    routed_step $chains [expr {$delta - $at}]
+    set at $delta
+    foreach cell $cells {
+      foreach name $chains { set_last_stage $name $cell }
+      estimate_parasitics -global_routing
+      set offsets [level_offsets $clock]
+      puts [format "cts: %s on global routes, %+d stages, last %s, offset %+.1f ps at SS, %+.1f ps at FF" \
+        $clock $delta $cell {*}$offsets]
+      if {$best eq "" || [worse_offset $offsets] < [worse_offset [lindex $best 2]]} {
+        set best [list $delta $cell $offsets]
+      }
+    }
+  }
+  lassign $best delta cell offsets
+  routed_step $chains [expr {$delta - $at}]
+  foreach name $chains { set_last_stage $name $cell }
+  puts [format "cts: %s kept %+d stages, last %s, offset %+.1f ps at SS, %+.1f ps at FF" \
+    $clock $delta $cell {*}$offsets]
+}
+
+scale_layer_capacitance $estimate_factor
+route_layers
+route_design
+foreach clock {core_clk ring_clk} {
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^(${clock}_(column_\[0-9\]|centre))_tap$" [$inst getName] -> name]} { lappend chains $name }
+  }
+  routed_trim $clock $chains
+}
+set ::arrival_estimate global_routing
+foreach clock {core_clk ring_clk} { arrival_table $clock }
+set ::arrival_estimate placement
+scale_layer_capacitance 1.0
+
 global_connect
 
 # ----------------------------------------------------------------------------

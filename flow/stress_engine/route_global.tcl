@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] trace_ports.tcl]
 source [file join [file dirname [info script]] trace_hold.tcl]
 source [file join [file dirname [info script]] estimate_rc.tcl]
 source [file join [file dirname [info script]] legalize.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
 open_stage $env(IN_DB)
 
 scale_layer_capacitance $estimate_factor
@@ -17,28 +18,11 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_budgets.tcl]
 
 # ----------------------------------------------------------------------------
-# Layers
-# ----------------------------------------------------------------------------
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_layer-$max_routing_layer
-# With the stock 25% held back, the south band overflowed by 2 to 3 tracks
-# a gcell on M2, M4 and M6 across the trace cluster (x = 380 um), so the
-# upper layers hold back 10%.
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3-$max_routing_layer 0.10
-set_wire_rc -clock -layer M5
-
-# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# Long nets across the strip went to M2 and M4 (46 and 20 ohm/um against
-# 12 on M6): at run T09's global route setup read -192 ps, TNS -28.3 ns,
-# on the agents' notice paths and the ring node's read data, where
-# placement had -22 ps. Routing the worst 10% of nets by resistance gave
-# -41 ps and TNS -0.49 ns on the same database.
-pin_access
-global_route -resistance_aware -critical_nets_percentage 10 -congestion_iterations 100 \
-  -congestion_report_file $env(REPORT_DIR)/congestion.rpt -verbose
+route_layers
+set_wire_rc -clock -layer M5
+route_design -congestion_report_file $env(REPORT_DIR)/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -59,7 +59,14 @@ set bump_pad_width         16.0
 set trace_cluster_width    40.0
 set trace_buffer_slot      0.54
 set agent_window           16.0
-set place_density          0.55
+# The top's cells take about 6% of the core outside the slices, but the
+# timing-driven placer packs the router's arbiter logic beside the trace
+# port cluster to the target density. At 0.55, run T15's detailed route
+# kept 107 violations there after ten iterations (x 400 to 406 um, y 6 to
+# 14 um, the die's highest routing demand: 534 global route guides a 2 um
+# bin on M2 and M3, against 426 at the north band's densest) and then sat
+# on that one window. A lower target spreads that logic.
+set place_density          0.40
 
 # ----------------------------------------------------------------------------
 # Routing
