@@ -131,7 +131,7 @@ foreach inst [$block getInsts] {
 }
 set touched [lsort -unique $touched]
 set changed 0
-set removed 0
+set reroute {}
 set clock_kept 0
 set clock_rerouted {}
 foreach net [$block getNets] {
@@ -146,22 +146,32 @@ foreach net [$block getNets] {
     }
     lappend clock_rerouted $name
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
-  }
+  lappend reroute $net
 }
 puts "route_eco: $changed nets with new pins, $moved cells added, resized or moved"
-puts "route_eco: wires of $removed nets removed; $clock_kept clock nets keep theirs,\
-  [llength $clock_rerouted] are routed again: [lrange $clock_rerouted 0 19]"
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_layer-$max_routing_layer
-pin_access
-global_route -resistance_aware -critical_nets_percentage 10 -congestion_iterations 100 \
-  -congestion_report_file $env(REPORT_DIR)/congestion_eco.rpt -verbose
-detailed_route -output_drc $env(REPORT_DIR)/route_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas
+# Where repair changed nothing, the routed wires stand as they are.
+if {$changed || $moved} {
+  set removed 0
+  foreach net $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "route_eco: wires of $removed nets removed; $clock_kept clock nets keep theirs,\
+    [llength $clock_rerouted] are routed again: [lrange $clock_rerouted 0 19]"
+
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+  pin_access
+  global_route -resistance_aware -critical_nets_percentage 10 -congestion_iterations 100 \
+    -congestion_report_file $env(REPORT_DIR)/congestion_eco.rpt -verbose
+  detailed_route -output_drc $env(REPORT_DIR)/route_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  check_antennas
+} else {
+  puts "route_eco: repair changed no net and moved no cell; the routed wires stand"
+}
 
 read_extraction
 report_worst_slack -max
