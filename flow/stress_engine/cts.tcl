@@ -726,6 +726,11 @@ foreach clock {core_clk ring_clk} {
   }
   routed_trim $clock $chains
 }
+# A step back and forth leaves the incremental router's detours on the
+# nets that it rebuilt (in a trial on run T15's tree, ring_clk read -4.8 ps
+# on the first routes and -15.6 ps after such a round trip, with the same
+# cells), so the design is routed afresh for the table.
+global_route
 set ::arrival_estimate global_routing
 foreach clock {core_clk ring_clk} { arrival_table $clock }
 set ::arrival_estimate placement
