@@ -119,3 +119,55 @@ explain the window. The centre trunk's zig-zag (42 um segments between
 x = 372 and 414 um at y = 16 to 18 um, eight for core_clk and six for
 ring_clk, on M4 to M7) runs through it, with the clock pin, the trace
 ports' repeaters and the reset input nearby.
+
+Reading of the hotspot
+======================
+
+Read afterwards on this run's global route database (guides from the
+database, cells by location):
+
+- Of the 107 violations after the tenth iteration, all but 19 lie in
+  x = 400 to 406 um, y = 6 to 14 um; the rest at x = 385.8 um,
+  y = 5 to 7.4 um. They are shorts, end-of-line keep-outs and spacing on
+  M2 to M4 among the router's arbiter gates (OAI22, OR4, AO33 and the
+  like, PLACED by the global placer), repair buffers and the stream 2
+  and 3 repeater nets, just above the stream 2 and 3 input registers.
+- Counting global route guides a 2 um bin on M2 and M3, the die's five
+  busiest bins are (384, 6), (388, 6), (404, 10), (408, 10) and
+  (376, 6) um, 491 to 534 guides each; the busiest bin of the north
+  band has 426. The guides mark exactly the two places where the
+  router stopped.
+- The top's movable cells fill 6.3% of the core outside the slices (the
+  global placer's own figure, 2,679 um2), yet the timing-driven placer
+  packed the arbiter logic to its target density of 0.55, and the later
+  repairs filled those bins to 0.6 to 0.7 of their area.
+
+So the cause is the placement's local density where the arbiter, the
+trace port cells and the repeater nets meet, not the router's settings.
+The next run (T16) lowers the placer's target density to 0.40. A partial
+placement blockage over the cluster at a density of 0.35 was tried in a
+scratch placement without timing: the global placer emptied the region
+(0.5% of its area against 42% without the blockage), so it is not used.
+
+The tree on global routes
+=========================
+
+The tree stage's new trim on global routes (commit ae8742f) was tried on
+this run's tree stage database, without its repair: the whole design
+routed globally with the route stage's layers and capacitance, then the
+chains given a stage more or less and their last stage each cell of the
+list. Level offset (slices' flop mean minus the top's register mean):
+
+=======================================  =============  =============
+core_clk chains                          SS (ps)        FF (ps)
+=======================================  =============  =============
+As built, last stage BUFx4 L (this run)  -15.3          -12.6
+One stage less, last stage BUFx2 R       +2.1           -0.0
+One stage more, last stage BUFx4 SL      -43.6          -28.0
+=======================================  =============  =============
+
+ring_clk's centre chain has no delay stage: as built it read -4.8 ps at
+SS and -16.4 ps at FF, and one trunk buffer less +30.8 and +6.3 ps, so
+it stays as built, 6.4 ps outside the 10 ps at FF. Its top registers'
+clock has a larger share of wire than the slices' own tree, which one
+more or less buffer on the same path cannot match at both corners.
