@@ -151,38 +151,65 @@ small buffers into them to isolate nearby loads.
 6 Clock trees
 ==============
 
-The slices' timing views carry their insertion delay as clock tree path
-arcs. The minimum is the register files' early branch (45 ps at SS) and
-the maximum the slice's registers (235 ps). Left to the stock builder, the
-slice pins were balanced to the minimum, so the slices' registers were
-clocked about 200 ps before the top's own. The clock tree stage therefore
-builds the trees in three steps.
+``cts.tcl`` builds both clock trees itself, from the floorplan, and finds
+its sinks by query; the flow's tree builder is not used. The slices' clock
+pins, the top's registers and the clock gates are first taken off the port
+nets.
 
-1. The slices' ``core_clk`` and ``ring_clk`` pins are taken off, and the
-   builder makes the trees of the top's registers and clock gates alone.
-2. Each clock reaches the eight slice pins through a binary tree of
-   BUFx12f in the south band, one buffer at the centre of the row, of
-   each half and of each quarter. The ring clock's pin is on the west
-   edge, so three repeaters carry it along the band to the tree's root.
-3. A slice's registers are clocked at its pin's arrival plus the slow
-   view's maximum insertion delay. One BUFx12f at a time is put ahead of
-   the earlier side, the slice tree or the roots of the top's own trees,
-   until that sum is within 8 ps of the mean arrival at the top's
-   registers at SS.
+========================  ===========  =============================================
+Level                     Cell         Placement and loads
+========================  ===========  =============================================
+Root                      BUFx16f      At the core_clk pin (south centre); ring_clk
+                                       comes from its west pin through three
+                                       BUFx12f along the south band to a root at
+                                       the centre
+Trunk                     BUFx12f      Binary tree along the south band (y = 15 um)
+                                       to one node under each slice's clock pin,
+                                       a repeater every 42 um or less
+Centre trunk              BUFx12f      As many buffers as a column node's path,
+                                       zig-zagging 42 um across the centre, for the
+                                       router and trace port cluster
+Chain                     BUFx4        Delay stages from a column node (or the
+                                       centre trunk) to the column's tap
+Tap                       BUFx16f      One for each column, one at the centre
+Gate tap                  BUFx16f      Beside a tap, one band earlier: clock gates
+                                       with at most 32 registers, six a tap
+Band buffer               BUFx12f      At the centre of at most 16 leaves of one
+                                       band (north: by request stop; south: by the
+                                       nearest slice pin, the centre between the
+                                       middle pins); south column bands through
+                                       two BUFx12f in series
+Leaf                      BUFx4        At most 20 registers within 30 um
+========================  ===========  =============================================
 
-The balance of the run of commit 3fab641 is listed below. Both clocks
-needed delay on the top's side, because the slice trees span 660 um.
+Clock gates with more than 32 registers hang on their tap beside the band
+buffers and drive leaves of their own. ring_clk's registers all hang on
+its centre tap. A slice's pin is driven
+straight from its column node, so the slices' own insertion delay (272 ps
+at SS and 155 ps at FF for core_clk, the mean of the slice's flops in
+the views of run S08's routed slice) runs in parallel with the chain, tap, band and leaf of
+the top's registers.
 
-==========  ============  ==================  ====================  ==========
-Clock       Delay stages  Top registers (ps)  Slice registers (ps)  Side
-==========  ============  ==================  ====================  ==========
-core_clk    3             460.0               460.4                 Top
-ring_clk    14            475.7               480.8                 Top
-==========  ============  ==================  ====================  ==========
+Balance is set in two passes. On placement estimates with M5's wire values,
+the centre chain is first given stages until the centre's leaves meet the
+columns', and then every chain together until the slices' flop mean (pin
+arrival plus the view's mean latency) meets the top's register mean at SS
+within 6 ps; the last stage of each chain is then the cell of the delay
+list (BUFx4 in three Vts, BUFx2) that comes nearest. The second pass routes
+the whole design globally with the global route stage's layers, options
+and capacitance and tries every chain with one stage more, none or one
+less, and each cell of the list as its last stage; the choice whose worse
+corner (SS or FF) lies nearest zero is kept. Balanced on estimates alone,
+run T15's tree read the level means 16.0 ps apart at SS and 13.4 ps at FF
+on its global route; the second pass of run T16 took one stage off every
+core_clk chain and read +1.7 ps at SS and -2.7 ps at FF. ring_clk has no
+chain stage to trim and read +6.4 ps and -19.9 ps there (run T16's record
+gives the cause).
 
-At FF the slice pins arrive at 154 ps and the view states 123 ps inside,
-against a mean of 287 ps at the top's registers, so the balance holds
-within 10 ps there too.
+Every later stage holds the tree: ``legalize.tcl`` locks the cells that
+drive a clock net while the rest is legalized, and stops if one moves.
+The routed repair stage keeps the clock nets' wires unless a pin of the
+net changed or a cell on it moved.
 
 7 Flow stages
 =============
