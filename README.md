@@ -60,16 +60,23 @@ global route's estimates (10 ps allowed). Its detailed route had 107
 violations after ten iterations, every one in the router and trace port
 cluster at the south edge's centre, where the centre trunk's zig-zag
 runs, and then went on in one worker alone, as run T11's did; it had
-not finished when the session ended. Run T10's routed top, extracted, shows
-the tree's column taps up to 113 ps apart where the tree stage had
-balanced them on estimates with the M5 wire values (run T15's record):
-the tree has yet to be balanced against routed wires.
+not finished when the session ended. That cluster holds the die's busiest
+bins by global route guides: the timing-driven placer packed the router's
+arbiter logic there to its target density of 0.55, though the top's cells
+fill 6.3% of the core outside the slices. Run T16 (commit cf04cc8) places
+at a target density of 0.40 (cluster bins at 0.31 to 0.65 of their area,
+against 0.47 to 0.85), and its tree stage trims the chains again on a
+global route of the whole design: core_clk's level means then read
++1.7 ps at SS and -2.7 ps at FF on global routes, while ring_clk's read
++6.4 and -19.9 ps, its top registers' clock carrying more wire than the
+slices' (run T16's record). Run T16's global route stage was running when
+this was written; its detailed route is the next step.
 The top has not been through sign-off on the current RTL;
 its last sign-off (run T05) was on the previous RTL. The ECO revision's
 stages, sign-off configurations and own checks are written and wait for
 a signed-off base (trial on run T06's global route, run E00). A clean
 `make signoff` of both revisions has not been run: at the stage times of
-runs S08, T09, T10 and T15 (slice about 75 min; top about four and a half hours to
+runs S08, T09, T10, T15 and T16 (slice about 75 min; top about five hours to
 its first detailed route on 8 threads and 14 for detailed routing, and
 the routed repair's whole reroute, about another 80 minutes of detailed
 route, on top; each sign-off about an hour) it takes longer than a
@@ -92,7 +99,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup -194.7 ps on clock gate enables (previous RTL); on the current RTL +4.9 ps at global route, -166.7 ps on the routed, extracted top and -23.5 ps after the routed repair's sizing, before its reroute (T10); -30.9 ps at global route with the measured layer capacitance, on `req7_ready` against the ECO's budget (T11); +20.4 ps at the clock tree stage with the agents' configuration registers at their stops (T12); -2.4 ps on one endpoint at global route with the tree's cells locked (T15) | T05, T10, T11, T12, T15, pending |
 | Scan shift | 100 MHz | placed WNS +5.09 ns at the top | T02 |
 | Hold | at FF | slice +2.5 ps (sign-off); top -26.0 ps on the routed, extracted top, +5.0 ps after the routed repair, before its reroute (T10); -3.3 ps at global route on a trace input register (T11); -2.1 ps on one trace input register at global route (T15) | S08, T10, T11, T15, pending |
-| Clock skew across the hierarchy | at most 100 ps (level means within 10 ps, top flops within 40 ps, slice flops within 35 ps of their mean) | tree stage: level means 2.3 ps apart at SS and 1.9 ps at FF; every top register within 37 ps of the top's mean at SS and 45 ps at FF; a slice's flops lie within -32 and +27 ps of their mean in its own extraction; flat measurement not yet run | T09, S08, pending |
+| Clock skew across the hierarchy | at most 100 ps (level means within 10 ps, top flops within 40 ps, slice flops within 35 ps of their mean) | tree stage: level means 2.3 ps apart at SS and 1.9 ps at FF; every top register within 37 ps of the top's mean at SS and 45 ps at FF; a slice's flops lie within -32 and +27 ps of their mean in its own extraction (T09, S08); on global routes at the tree stage, core_clk's level means +1.7 ps (SS) and -2.7 ps (FF) apart, ring_clk's +6.4 and -19.9 ps (T16); flat measurement not yet run | T09, S08, T16, pending |
 | Port budgets, base | req 0.444, trace 0.500, err_trigger 0.556 ns | met in T02's WNS | T02 |
 | Port budgets, ECO values at base pins | req 0.556, trace 0.611 ns | least slack +36.5 ps (`req*_ready`) | T02 |
 | Events checked | at least 3,960 per 1,000 cycles | 4,000 | bench `workload`, bdcbbdd |
