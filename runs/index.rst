@@ -53,4 +53,5 @@ T14   top     route ECO   tree       -3,197.4  -2.8e6     -1,950.3   \-         
 T15   top     global rt.  13b5d7b    -2.4      -2.4       -2.1       0           \-     \-           top_t15_tree_held.rst
 T15   top     det. rt.    13b5d7b    \-        \-         \-         \-          107    \-           top_t15_tree_held.rst
 T16   top     clock tree  cf04cc8    +22.0     0          -47.1      \-          \-     \-           top_t16_density.rst
+T16   top     global rt.  cf04cc8    -31.4     -390.8     +3.0       0           \-     \-           top_t16_density.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

@@ -110,5 +110,39 @@ expected to take up.
 Global route stage
 ==================
 
-The global route stage started on this run's tree stage database at
-21:58, on 8 threads. Its figures are added here once it has ended.
+The stage ran in 5,576 s (peak 3.2 GB), on 8 threads. Each legalization
+held the tree's 471 cells. No overflow was reported. Figures from the
+stage's log, against run T15's:
+
+=====================================  ==================  ==================
+Step                                   Run T15             Run T16
+=====================================  ==================  ==================
+First global route: wire, overflow     829,009 um, 0       856,161 um, 0
+First global route, setup / hold       -147.0 / -21.4 ps   -141.0 / -19.5 ps
+Slew repair                            140 resized, 422    147 resized, 425
+                                       buffers             buffers
+Setup repair: endpoints, start         430, -154.7 ps      521, -132.1 ps
+Setup repair: resized (Vt), buffers    652 (372), 85       567 (373), 100
+Hold repair: endpoints, buffers        206, 321            187, 37
+End: setup WNS / TNS                   -2.4 / -2.4 ps      -31.4 / -390.8 ps
+End: hold WNS                          -2.1 ps             +3.0 ps
+=====================================  ==================  ==================
+
+Setup repair ended at +10.0 ps on its own estimates; after hold repair
+and the last legalization (largest move 43.7 um) 44 endpoints miss, all
+of them the router arbiter's event registers (``evt_data``,
+``evt_valid``, ``head_match``), read on this database with the stage's
+estimates (``report_checks``, one thread). The worst, -31.4 ps into
+``evt_data[294]``, starts at stream 3's ``entry_ahead[9]``, whose clock
+arrives at 603.8 ps (late) against 501.1 ps (early, 5% OCV) at the
+capture register, and ends on an AO221x2 driving 26.6 fF at a slew of
+157 ps. Hold repair needed 37 buffers against run T15's 321 (187
+endpoints at -19.1 ps worst, against 206); which paths account for the
+difference was not read. The routed repair stage, on extracted
+wires, is where the remaining setup misses are to be mended.
+
+Detailed route
+==============
+
+The detailed route (14 threads) started from this database at 23:31.
+It had not reported an iteration when this record was written.

@@ -69,8 +69,11 @@ against 0.47 to 0.85), and its tree stage trims the chains again on a
 global route of the whole design: core_clk's level means then read
 +1.7 ps at SS and -2.7 ps at FF on global routes, while ring_clk's read
 +6.4 and -19.9 ps, its top registers' clock carrying more wire than the
-slices' (run T16's record). Run T16's global route stage was running when
-this was written; its detailed route is the next step.
+slices' (run T16's record). Run T16's global route stage ends with no
+overflow, hold +3.0 ps after 37 hold buffers (321 in run T15), and setup
+-31.4 ps on 44 of the router arbiter's event registers, where the last
+legalization undid part of repair's +10.0 ps; its detailed route was
+started and had not reported an iteration when this was written.
 The top has not been through sign-off on the current RTL;
 its last sign-off (run T05) was on the previous RTL. The ECO revision's
 stages, sign-off configurations and own checks are written and wait for
@@ -96,9 +99,9 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup +27.4 ps, hold +2.5 ps at FF, routed and extracted | S08 |
-| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup -194.7 ps on clock gate enables (previous RTL); on the current RTL +4.9 ps at global route, -166.7 ps on the routed, extracted top and -23.5 ps after the routed repair's sizing, before its reroute (T10); -30.9 ps at global route with the measured layer capacitance, on `req7_ready` against the ECO's budget (T11); +20.4 ps at the clock tree stage with the agents' configuration registers at their stops (T12); -2.4 ps on one endpoint at global route with the tree's cells locked (T15) | T05, T10, T11, T12, T15, pending |
+| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup -194.7 ps on clock gate enables (previous RTL); on the current RTL +4.9 ps at global route, -166.7 ps on the routed, extracted top and -23.5 ps after the routed repair's sizing, before its reroute (T10); -30.9 ps at global route with the measured layer capacitance, on `req7_ready` against the ECO's budget (T11); +20.4 ps at the clock tree stage with the agents' configuration registers at their stops (T12); -2.4 ps on one endpoint at global route with the tree's cells locked (T15); -31.4 ps at global route on the router arbiter's event registers, at placement density 0.40 (T16) | T05, T10, T11, T12, T15, T16, pending |
 | Scan shift | 100 MHz | placed WNS +5.09 ns at the top | T02 |
-| Hold | at FF | slice +2.5 ps (sign-off); top -26.0 ps on the routed, extracted top, +5.0 ps after the routed repair, before its reroute (T10); -3.3 ps at global route on a trace input register (T11); -2.1 ps on one trace input register at global route (T15) | S08, T10, T11, T15, pending |
+| Hold | at FF | slice +2.5 ps (sign-off); top -26.0 ps on the routed, extracted top, +5.0 ps after the routed repair, before its reroute (T10); -3.3 ps at global route on a trace input register (T11); -2.1 ps on one trace input register at global route (T15); +3.0 ps at global route (T16) | S08, T10, T11, T15, T16, pending |
 | Clock skew across the hierarchy | at most 100 ps (level means within 10 ps, top flops within 40 ps, slice flops within 35 ps of their mean) | tree stage: level means 2.3 ps apart at SS and 1.9 ps at FF; every top register within 37 ps of the top's mean at SS and 45 ps at FF; a slice's flops lie within -32 and +27 ps of their mean in its own extraction (T09, S08); on global routes at the tree stage, core_clk's level means +1.7 ps (SS) and -2.7 ps (FF) apart, ring_clk's +6.4 and -19.9 ps (T16); flat measurement not yet run | T09, S08, T16, pending |
 | Port budgets, base | req 0.444, trace 0.500, err_trigger 0.556 ns | met in T02's WNS | T02 |
 | Port budgets, ECO values at base pins | req 0.556, trace 0.611 ns | least slack +36.5 ps (`req*_ready`) | T02 |
