@@ -145,4 +145,10 @@ Detailed route
 ==============
 
 The detailed route (14 threads) started from this database at 23:31.
-It had not reported an iteration when this record was written.
+By its log, 42 minutes in, it had 19,860 violations after the first
+(zeroth) iteration (run T15: 21,995), 5,891 after the first optimization
+iteration, 5,566 after the second and 1,080 after the third, and was in
+its fourth. It was stopped there with the session, so no per-window
+count (the fifth iteration's report) exists yet, and whether the
+cluster still holds the router is open; the stage runs again from this
+global route database.

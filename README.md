@@ -72,8 +72,10 @@ global route of the whole design: core_clk's level means then read
 slices' (run T16's record). Run T16's global route stage ends with no
 overflow, hold +3.0 ps after 37 hold buffers (321 in run T15), and setup
 -31.4 ps on 44 of the router arbiter's event registers, where the last
-legalization undid part of repair's +10.0 ps; its detailed route was
-started and had not reported an iteration when this was written.
+legalization undid part of repair's +10.0 ps; its detailed route
+had 1,080 violations after its third optimization iteration (42 minutes
+in) and was stopped there with the session; it runs again from that
+global route.
 The top has not been through sign-off on the current RTL;
 its last sign-off (run T05) was on the previous RTL. The ECO revision's
 stages, sign-off configurations and own checks are written and wait for
