@@ -43,7 +43,12 @@ set m5_strap_pitch         10.8
 set m6_strap_width         0.288
 set m6_strap_pitch         10.8
 set m7_strap_width         0.544
-set m7_strap_pitch         10.8
+# The static drop analysis takes each slice's current (24 mW) at the middle
+# of each of its M6 supply pins, 0.288 um wide, so the drop along the pin
+# to the nearest M7 strap is counted in full: 16.0 mV (2.28%) at a 10.8 um
+# pitch, 12.2 mV (1.75%) at 5.4 um and 11.0 mV (1.57%) at 3.6 um, in a
+# drop probe on the grid with the slices' power alone (run T18's record).
+set m7_strap_pitch         5.4
 set m8_strap_width         1.6
 set m8_strap_pitch         10.0
 set m9_strap_width         1.6
