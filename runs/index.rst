@@ -62,4 +62,6 @@ T16   top     sign-off    e37c860    -120.8    -9,159     -42.1      \-         
 T17   top     tree trial  079a8d4    \-        \-         \-         \-          \-     \-           top_t17_tree_trial.rst
 T18   top     grid probe  f5383c1    \-        \-         \-         \-          \-     \-           top_t18_grid_pitch.rst
 S10   slice   sign-off    f5383c1    +27.4     0          +2.5       0           0      2,703.7      slice_s10_rebuilt.rst
+T19   top     clock tree  f5383c1    +22.7     0          -29.8      \-          \-     \-           top_t19_rebuilt.rst
+T19   top     global rt.  f5383c1    -54.3     -482.2     -12.5      0           \-     \-           top_t19_rebuilt.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================
