@@ -75,3 +75,41 @@ incremental reroute of the repaired nets the stage reads setup
 -54.3 ps (TNS -482.2 ps) and hold -12.5 ps, against -31.4 ps and
 +3.0 ps for run T16 at the same stage; the routed repair stage takes
 the remaining setup and hold on routed parasitics.
+
+The early end of the top's registers
+====================================
+
+The registers clocked earliest at the global route stage (placement
+estimates, a scratch query of its database) are the configuration
+registers behind the configuration clock gates, 16 to a gate: on
+global routes ``u_registers.g_agent[5].u_seed`` from 469.1 ps at SS
+and ``u_registers.u_age_limit`` from 472.4 ps, 120 registers in all
+before 490 ps, each in the north band. Such a gate drives its
+registers itself and hung on a gate tap beside its column's tap, on the
+tap's input: a gate tap and the gate stand for the tap, the band buffer
+and the leaf buffer of the other registers, one stage fewer, which the
+gate's own delay was meant to make up and does not.
+
+The tree stage now hangs the gate taps on the tap's output, so that a
+gate stands where a leaf buffer stands. A probe of the tree stage's
+first part (built and balanced on M5 estimates, the stage's own table
+on placement estimates; a truncated copy of the stage, not saved) on
+this run's placed database:
+
+==========================  ===============  ===============
+core_clk at SS (ps)         Gate taps on     Gate taps on
+                            the tap's input  the tap's output
+==========================  ===============  ===============
+all top registers, mean     543.3            537.7
+other top registers, min    475.2            501.1
+router and streams, min     500.8            490.7
+all top registers, min      475.2            490.7
+all top registers, max      579.7            572.3
+slice flops, mean           545.0            545.0
+==========================  ===============  ===============
+
+The configuration registers come 36.6 ps before the mean in place of
+68.1 ps; the top's spread on these estimates is 81.6 ps in place of
+104.5 ps, and the early end is now in the router group (47.0 ps before
+the mean). Neither figure is yet on global routes, and no whole run has
+used the change.

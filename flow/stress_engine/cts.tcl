@@ -178,12 +178,15 @@ proc band {prefix tap flops} {
   return $inputs
 }
 
-# A clock gate is slower than a buffer. Gates with more than gate_sinks
-# registers hang on the tap beside the band buffers and drive leaves of
-# their own. The others drive their registers, and hang in groups of at
-# most gate_tap_loads on gate taps beside the tap, one band buffer earlier,
-# which also keeps their wires off the tap. Every gate is sized up and
-# taken to LVT. On run T16's routed top (extracted, SS) the small gates
+# Gates with more than gate_sinks registers hang on the tap beside the
+# band buffers and drive leaves of their own. The others drive their
+# registers, and hang in groups of at most gate_tap_loads on gate taps
+# that the tap drives beside its band buffers, so that a gate stands where
+# a leaf buffer stands. Every gate is sized up and taken to LVT. With the
+# gate taps beside the tap, on the tap's input (a band buffer earlier),
+# run T19's registers behind the configuration gates were clocked up to
+# 71.7 ps before the top's mean at SS on global routes (40 ps allowed),
+# the early end of the top's registers. On run T16's routed top (extracted, SS) the small gates
 # that drove 21 to 33 registers gave their clock pins 60 to 95 ps of
 # slew (the notice bus's lane gates, 30 registers each, 85 to 95 ps), and
 # sign-off read up to 73.3 ps at TT on 119 clock pins against 60 ps; its
@@ -212,7 +215,7 @@ proc tap_loads {chain prefix tap flops gates {side_buffer 0}} {
     set entries [lmap gate $small { concat [list $gate] [location $gate] }]
     foreach cluster [clusters $entries $::gate_tap_loads 1e9] {
       set index [llength [gate_taps $chain]]
-      set net [clock_buffer ${chain}_gate_tap_$index $::tap_cell [[$main findITerm A] getNet] \
+      set net [clock_buffer ${chain}_gate_tap_$index $::tap_cell [[$main findITerm Y] getNet] \
         [expr {[$box xMax] / double($::dbu) + 1.0 + $index}] [expr {[$box yMin] / double($::dbu)}]]
       foreach entry $cluster { [lindex $entry 0] connect $net }
     }
@@ -345,17 +348,18 @@ proc change_chain {name step} {
   return 0
 }
 
-# The gate taps stay beside their tap when a chain changes.
 proc gate_taps {name} {
   set found {}
   while {[set inst [$::block findInst ${name}_gate_tap_[llength $found]]] ne "NULL"} { lappend found $inst }
   return $found
 }
 
+# The gate taps hang on the tap's output, so they follow it when a chain
+# changes; this holds them there.
 proc follow_tap {name} {
+  set tap_net [[[$::block findInst ${name}_tap] findITerm Y] getNet]
   foreach gate_tap [gate_taps $name] {
-    [$gate_tap findITerm A] disconnect
-    [$gate_tap findITerm A] connect [[[$::block findInst ${name}_tap] findITerm A] getNet]
+    if {[[$gate_tap findITerm A] getNet] ne $tap_net} { error "cts: [$gate_tap getName] is off its tap" }
   }
 }
 
