@@ -52,13 +52,29 @@ the node where each slice's current is taken). Every open item is
 listed in `signoff/pending` with its figure, and each run's record in
 `runs/index.rst`.
 
+Run T18 found the cause of the top's drop: the analysis takes each
+slice's current at the middle of its M6 supply pins, and half of the
+16 mV lies along those pins to the nearest M7 strap; with the M7 straps
+at 5.4 um in place of 10.8 um (commit f5383c1) a probe of the grid with
+the slices' power gave 1.75% against the top's 2.0%. Run S10 rebuilt the
+slice from an empty build folder on a new machine and signed it off
+again with the same figures. Run T19 built the top of commit f5383c1
+from an empty build folder through detailed route; at its global route
+core_clk's level means lie 2.6 ps apart at SS, the routes have no
+overflow, and setup reads -54.3 ps and hold -12.5 ps before the routed
+repair. The earliest of its top registers (71.7 ps before the mean at
+SS, 40 ps allowed) are the configuration registers behind the small
+clock gates, whose gate taps hung a stage early; the tree stage now
+hangs them on the tap's output (commit 05187c5, a probe of the tree
+stage only). Stages 11 to 14 and the sign-off of the top have not run
+on that change.
+
 The ECO revision's stages, sign-off configurations and own checks are
 written and wait for a signed-off base (trial on run T06's global route,
-run E00). A clean `make signoff` of both revisions has not been run: at
-the stage times of runs S08 and T16 (slice about 75 minutes; top about
-five hours on 8 threads to its detailed route, 78 minutes of detailed
-route on 14, then the routed repair and its reroute; each sign-off about
-an hour) it takes longer than a working session of this machine.
+run E00). A clean `make signoff` of both revisions has not been run. On
+the machine of runs S10 and T19 the slice takes 17 minutes to its views
+and its sign-off 7 minutes, and the top 85 minutes on 8 threads to its
+global route.
 
 The RTL was first frozen at commit dc58644 and is frozen again at commit
 bdcbbdd, after the three cases of the second design review that held and
