@@ -13,7 +13,7 @@ Every run that decided something is listed below with its record. Times
 are at SS with 5% OCV and the uncertainty in, from the run's own report.
 Hold before the clock tree is with ideal clocks. A dash means that the
 stage was not reached. The DRC of an unfinished detailed route (run T15)
-is its count at the last iteration reported (run T15). Run T16's sign-off row is a run with ``--only
+is its count at the last iteration reported (runs T15 and T19). Run T16's sign-off row is a run with ``--only
 layout,timing,lvs,logic`` on the routed database before its routed repair. Runs marked "tree" were made
 from uncommitted files that the next commit holds.
 
@@ -64,4 +64,5 @@ T18   top     grid probe  f5383c1    \-        \-         \-         \-         
 S10   slice   sign-off    f5383c1    +27.4     0          +2.5       0           0      2,703.7      slice_s10_rebuilt.rst
 T19   top     clock tree  f5383c1    +22.7     0          -29.8      \-          \-     \-           top_t19_rebuilt.rst
 T19   top     global rt.  f5383c1    -54.3     -482.2     -12.5      0           \-     \-           top_t19_rebuilt.rst
+T19   top     det. rt.    f5383c1    \-        \-         \-         \-          2,926  \-           top_t19_rebuilt.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

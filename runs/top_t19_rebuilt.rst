@@ -113,3 +113,20 @@ The configuration registers come 36.6 ps before the mean in place of
 104.5 ps, and the early end is now in the router group (47.0 ps before
 the mean). Neither figure is yet on global routes, and no whole run has
 used the change.
+
+In the same probe the early end moved to the router's south band
+registers (``u_router.u_arbiter.evt_data``, leaves of the south bands
+of columns 1, 5 and 6, from 490.7 ps), which the stage's trim on M5
+estimates set against a mean 5.6 ps earlier than before; they were at
+500.8 ps in run T19's own table. That is not the gates' change and is
+read again on global routes in the next run.
+
+Detailed route
+==============
+
+The detailed route stage (14 threads) started at the global route's
+database and was stopped with its session in its 7th iteration, after
+violation counts of 34,086, 12,703, 11,829, 5,220, 3,938, 3,325 and
+2,926 at the ends of iterations 0 to 6 (about 4 to 7 minutes each). No
+routed database of this run was kept, and the routed repair stage, the
+final stage and the top's sign-off did not run.

@@ -59,7 +59,7 @@ at 5.4 um in place of 10.8 um (commit f5383c1) a probe of the grid with
 the slices' power gave 1.75% against the top's 2.0%. Run S10 rebuilt the
 slice from an empty build folder on a new machine and signed it off
 again with the same figures. Run T19 built the top of commit f5383c1
-from an empty build folder through detailed route; at its global route
+from an empty build folder to its global route (its detailed route was stopped with the session); at its global route
 core_clk's level means lie 2.6 ps apart at SS, the routes have no
 overflow, and setup reads -54.3 ps and hold -12.5 ps before the routed
 repair. The earliest of its top registers (71.7 ps before the mean at
