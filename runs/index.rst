@@ -65,4 +65,5 @@ S10   slice   sign-off    f5383c1    +27.4     0          +2.5       0          
 T19   top     clock tree  f5383c1    +22.7     0          -29.8      \-          \-     \-           top_t19_rebuilt.rst
 T19   top     global rt.  f5383c1    -54.3     -482.2     -12.5      0           \-     \-           top_t19_rebuilt.rst
 T19   top     det. rt.    f5383c1    \-        \-         \-         \-          2,926  \-           top_t19_rebuilt.rst
+S11   slice   sign-off    171f4a2    +27.4     0          +2.5       0           0      2,703.7      slice_s11_rebuilt.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================
