@@ -723,6 +723,13 @@ proc assign_tree_ndr {} {
 }
 
 # Moves every chain by step stages, with the global routes kept up to date.
+# A step is a trial whose routes serve only the trim's estimates; the
+# design is routed afresh, and must route without overflow, before the
+# table below and again at the global route stage. So a trial's
+# incremental route may end with overflow, which its log gives. In run
+# T20 the trial that took ring_clk's centre chain one trunk buffer
+# shorter ended in GRT-0116 (congestion after the incremental router's 50
+# iterations) and stopped the stage 4,300 s in.
 proc routed_step {chains step} {
   if {!$step} return
   global_route -start_incremental
@@ -736,7 +743,7 @@ proc routed_step {chains step} {
   }
   detailed_placement
   assign_tree_ndr
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -verbose
 }
 
 # A chain is one stage shorter by its last delay stage, or a centre chain
