@@ -66,4 +66,6 @@ T19   top     clock tree  f5383c1    +22.7     0          -29.8      \-         
 T19   top     global rt.  f5383c1    -54.3     -482.2     -12.5      0           \-     \-           top_t19_rebuilt.rst
 T19   top     det. rt.    f5383c1    \-        \-         \-         \-          2,926  \-           top_t19_rebuilt.rst
 S11   slice   sign-off    171f4a2    +27.4     0          +2.5       0           0      2,703.7      slice_s11_rebuilt.rst
+T20   top     tree stop   171f4a2    \-        \-         \-         \-          \-     \-           top_t20_gate_taps.rst
+T20   top     tree table  728e2f4    \-        \-         \-         0           \-     \-           top_t20_gate_taps.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

@@ -65,16 +65,23 @@ overflow, and setup reads -54.3 ps and hold -12.5 ps before the routed
 repair. The earliest of its top registers (71.7 ps before the mean at
 SS, 40 ps allowed) are the configuration registers behind the small
 clock gates, whose gate taps hung a stage early; the tree stage now
-hangs them on the tap's output (commit 05187c5, a probe of the tree
-stage only). Stages 11 to 14 and the sign-off of the top have not run
-on that change.
+hangs them on the tap's output (commit 05187c5). Run T20 took that tree
+through the tree stage on global routes: the top's core_clk registers
+spread over 74.3 ps at SS in place of 99.7 ps, the earliest 43.4 ps
+before their mean (40 ps allowed) and the latest 30.9 ps after it, and
+the level means lie 3.4 ps (SS) and 0.8 ps (FF) apart. Its global route
+stage now repairs setup a second time after hold repair (commit
+89b61c0). No top of the current flow has been routed in detail or
+signed off.
 
 The ECO revision's stages, sign-off configurations and own checks are
 written and wait for a signed-off base (trial on run T06's global route,
 run E00). A clean `make signoff` of both revisions has not been run. On
 the machine of runs S10 and T19 the slice takes 17 minutes to its views
 and its sign-off 7 minutes, and the top 85 minutes on 8 threads to its
-global route.
+global route; on the machine of runs S11 and T20 every stage takes 3.0
+to 3.5 times as long (the slice 47 minutes to its views, its sign-off
+25 minutes, the top's tree stage about two hours).
 
 The RTL was first frozen at commit dc58644 and is frozen again at commit
 bdcbbdd, after the three cases of the second design review that held and
@@ -92,7 +99,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | routed and extracted before the routed repair: setup -120.8 ps (340 endpoints), most launched by registers clocked late from the middle columns' north bands (sign-off, diagnostic); -31.4 ps at global route (T16); previous RTL: sign-off -194.7 ps (T05) | T16, T05, pending |
 | Scan shift | 100 MHz | placed WNS +5.09 ns at the top | T02 |
 | Hold | at FF | slice +2.5 ps (sign-off); top, routed before the routed repair: -27.3 ps at FF and -42.1 ps at SS on trace input registers, whose nets the routed repair releases (T16, sign-off, diagnostic); +3.0 ps at global route (T16) | S08, T16, pending |
-| Clock skew across the hierarchy | at most 100 ps (level means within 10 ps, top flops within 40 ps, slice flops within 35 ps of their mean) | flat timing on the routed top before its routed repair: core_clk level means -8.4 ps (SS) and +1.2 ps (FF) apart, top flops spread 127.6 ps (SS) and 89.5 ps (FF), a slice flop -35.8 ps from the slices' mean at SS; ring_clk 72.7 and 78.7 ps over both levels (T16) | T16, pending |
+| Clock skew across the hierarchy | at most 100 ps (level means within 10 ps, top flops within 40 ps, slice flops within 35 ps of their mean) | flat timing on the routed top before its routed repair: core_clk level means -8.4 ps (SS) and +1.2 ps (FF) apart, top flops spread 127.6 ps (SS) and 89.5 ps (FF), a slice flop -35.8 ps from the slices' mean at SS; ring_clk 72.7 and 78.7 ps over both levels (T16); on global routes of the current tree (tree stage table): core_clk level means 3.4 ps (SS) and 0.8 ps (FF) apart, top registers from -43.4 to +30.9 ps of their mean at SS (T20) | T16, T20, pending |
 | Port budgets, base | req 0.444, trace 0.500, err_trigger 0.556 ns | met in T02's WNS | T02 |
 | Port budgets, ECO values at base pins | req 0.556, trace 0.611 ns | least slack +36.5 ps (`req*_ready`) | T02 |
 | Events checked | at least 3,960 per 1,000 cycles | 4,000 | bench `workload`, bdcbbdd |
