@@ -851,14 +851,13 @@ foreach clock {core_clk ring_clk} {
   routed_trim $clock $chains
   phase "$clock trimmed on global routes"
 }
-# A step back and forth leaves the incremental router's detours on the
-# nets that it rebuilt (in a trial on run T15's tree, ring_clk read -4.8 ps
-# on the first routes and -15.6 ps after such a round trip, with the same
-# cells), so the design is routed afresh for the table, with the same
-# options as the trim's routes (run T16's table, routed with plain
-# global_route, read the top's registers from 538.9 to 720.5 ps at SS).
-route_design
-phase "design routed again for the table"
+# The table is read on the trim's last routes. Run T20 routed the design
+# afresh for it (about 1,950 s on its machine, a third of the stage), since
+# a step back and forth leaves the incremental router's detours on the
+# nets that it rebuilt (in a trial on run T15's tree, ring_clk read
+# -4.8 ps on the first routes and -15.6 ps after such a round trip); that
+# run's table, on fresh routes of the same trees, is in its record. The
+# global route stage routes the design afresh and reports the skew there.
 set ::arrival_estimate global_routing
 foreach clock {core_clk ring_clk} { arrival_table $clock }
 set ::arrival_estimate placement
