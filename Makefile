@@ -5,6 +5,7 @@
 SHELL      := /bin/bash
 THREADS    ?= 8
 SIGNOFF    ?= signoff
+FLOW_HOME  ?= /opt/orfs/flow
 LEVELS     := shadow_slice stress_engine
 
 .PHONY: all test ci lock bench mutants model clean

@@ -68,4 +68,5 @@ T19   top     det. rt.    f5383c1    \-        \-         \-         \-         
 S11   slice   sign-off    171f4a2    +27.4     0          +2.5       0           0      2,703.7      slice_s11_rebuilt.rst
 T20   top     tree stop   171f4a2    \-        \-         \-         \-          \-     \-           top_t20_gate_taps.rst
 T20   top     tree table  728e2f4    \-        \-         \-         0           \-     \-           top_t20_gate_taps.rst
+T22   slice   reroute     171f4a2    \-        \-         \-         \-          \-     \-           top_t22_incremental_reroute.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================
