@@ -2,9 +2,14 @@
 # legalize.tcl: legalization after the clock tree, with the tree held
 # ============================================================================
 
-# The trace port cells are FIRM on the sites that trace_ports.tcl found,
-# but repair may have resized some of them, so they are legalized with the
-# rest and made FIRM again.
+# The trace port cells stay FIRM on the sites that trace_ports.tcl found.
+# Only those that now overlap one another, after repair resized one of
+# them, are legalized with the rest. In run T21's global route stage
+# every one of them was free, and hold repair's buffers pushed 189 of the
+# 608 up to 12.9 um along their rows; the incremental router then took
+# their port nets round detours of up to 1,100 um of guide through the
+# full trace cluster (trace1_data[2], 120 fF and 804 ps), and setup read
+# -866 ps where repair had left +1.2 ps.
 #
 # The clock tree's own cells are LOCKED while the rest is legalized. At
 # run T12's global route the legalizer moved 9 of them by a row, among
@@ -30,14 +35,35 @@ proc clock_tree_cells {} {
   return $cells
 }
 
+proc overlapping_cells {cells} {
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend boxes [list [$box yMin] [$box xMin] [$box xMax] $inst]
+  }
+  set found {}
+  set previous ""
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $boxes]] {
+    lassign $entry y x_min x_max inst
+    if {$previous ne "" && [lindex $previous 0] == $y && [lindex $previous 2] > $x_min} {
+      lappend found [lindex $previous 3] $inst
+    }
+    if {$previous eq "" || [lindex $previous 0] != $y || $x_max > [lindex $previous 2]} {
+      set previous $entry
+    }
+  }
+  return [lsort -unique $found]
+}
+
 proc legalize_held {} {
   set firm {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
       lappend firm $inst
-      $inst setPlacementStatus PLACED
     }
   }
+  set freed [overlapping_cells $firm]
+  foreach inst $freed { $inst setPlacementStatus PLACED }
   set tree {}
   foreach inst [clock_tree_cells] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -55,6 +81,7 @@ proc legalize_held {} {
       error "legalize_held: clock tree cell [$inst getName] moved"
     }
   }
-  foreach inst $firm { $inst setPlacementStatus FIRM }
-  puts "legalize_held: [llength $tree] clock tree cells held, [llength $firm] trace port cells legalized"
+  foreach inst $freed { $inst setPlacementStatus FIRM }
+  puts "legalize_held: [llength $tree] clock tree cells held, [expr {[llength $firm] - [llength $freed]}]\
+    trace port cells held, [llength $freed] overlapping ones legalized"
 }

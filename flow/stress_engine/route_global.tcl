@@ -53,39 +53,12 @@ foreach net $trace_nets { $net setDoNotTouch 1 }
 puts "route_global: after hold repair, before legalization"
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
-legalize_held
-global_route -end_incremental -congestion_report_file $env(REPORT_DIR)/congestion_timing.rpt
-
-# In run T19 setup read +10.1 ps after its repair and -54.3 ps (TNS
-# -482.2 ps) once hold repair had run and the new cells had been
-# legalized and routed, which left the routed repair stage a setup miss
-# as well as the routed wires' own. Setup is therefore repaired once more
-# on the legalized, rerouted design, keeping every buffer (see
-# route_eco.tcl), and the new cells are legalized and routed again. The
-# reports before and after give the two steps' shares.
-estimate_parasitics -global_routing
-puts "route_global: after legalization and reroute"
-report_worst_slack -max
-report_worst_slack -min
 report_tns
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-global_route -start_incremental
-legalize_held
-global_route -end_incremental -congestion_report_file $env(REPORT_DIR)/congestion_setup.rpt
-puts "route_global: after the second setup repair, legalized and rerouted"
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-repair_antennas
+# The new cells are legalized here and routed with the whole design at the
+# next stage (reroute.tcl).
+legalize_held
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 report_design_area
 
 save_stage $env(OUT_DB)
