@@ -68,5 +68,7 @@ T19   top     det. rt.    f5383c1    \-        \-         \-         \-         
 S11   slice   sign-off    171f4a2    +27.4     0          +2.5       0           0      2,703.7      slice_s11_rebuilt.rst
 T20   top     tree stop   171f4a2    \-        \-         \-         \-          \-     \-           top_t20_gate_taps.rst
 T20   top     tree table  728e2f4    \-        \-         \-         0           \-     \-           top_t20_gate_taps.rst
+T21   top     clock tree  afe87b7    +24.4     0          -36.3      \-          \-     5,132        top_t21_global_route.rst
+T21   top     global rt.  afe87b7    -866.4    -3.6e5     -9.9       0           \-     5,312        top_t21_global_route.rst
 T22   slice   reroute     171f4a2    \-        \-         \-         \-          \-     \-           top_t22_incremental_reroute.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

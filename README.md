@@ -69,10 +69,15 @@ hangs them on the tap's output (commit 05187c5). Run T20 took that tree
 through the tree stage on global routes: the top's core_clk registers
 spread over 74.3 ps at SS in place of 99.7 ps, the earliest 43.4 ps
 before their mean (40 ps allowed) and the latest 30.9 ps after it, and
-the level means lie 3.4 ps (SS) and 0.8 ps (FF) apart. Its global route
-stage now repairs setup a second time after hold repair (commit
-89b61c0). No top of the current flow has been routed in detail or
-signed off.
+the level means lie 3.4 ps (SS) and 0.8 ps (FF) apart. Run T21 took
+the same trees through the global route stage: on fresh global routes
+the top's registers lie from 42.0 ps before their mean to 40.0 ps after
+it at SS, but the stage ended at setup -866 ps, because its
+legalization moved 189 of the fixed trace port cells and the
+incremental router took their port nets far round the trace cluster.
+The trace port cells now stay fixed, and a new stage routes the
+repaired design afresh before the detailed route (commit a841dbf). No
+top of the current flow has been routed in detail or signed off.
 
 The ECO revision's stages, sign-off configurations and own checks are
 written and wait for a signed-off base (trial on run T06's global route,
