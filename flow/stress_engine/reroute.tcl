@@ -3,7 +3,6 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-source [file join [file dirname [info script]] trace_ports.tcl]
 source [file join [file dirname [info script]] estimate_rc.tcl]
 source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
