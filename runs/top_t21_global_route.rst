@@ -152,3 +152,17 @@ the centre's south band, ``core_clk_centre_south_leaf_23`` at x = 400 um,
 whose 20 registers (stream 2 and 3 entries, arbiter match registers,
 ``trace_open[2]`` and ``[3]``) come at 582.2 to 584.4 ps. Neither end
 has been changed yet.
+
+What was not finished
+=====================
+
+A fresh global route of the stage's final database (the same command,
+a scratch copy outside the build folder, 4 threads) was in its 47th
+congestion iteration of 100 after 55 minutes when this record was
+written, against 32 iterations for the stage's own first route of the
+tree stage's database: the 1,500 or so cells that repair added make
+the trace cluster harder to route. Whether a fresh route of the
+repaired design converges, and its timing, are not known yet, and the
+new reroute stage depends on both. The global route stage of commit
+a841dbf was started on this machine at the time of this record and had
+not finished.
