@@ -251,11 +251,10 @@ Database               Script                    Work
 ``10_place.odb``       ``place_detail.tcl``      Legalization
 ``11_cts.odb``         ``cts.tcl``               Clock trees against the slices'
                                                  insertion delay, repair
-``12_route_global``    ``route_global.tcl``      Global route, repair
-``13_reroute.odb``     ``reroute.tcl``           Global route afresh, setup
-                                                 repair, route afresh, antennas
-``14_route.odb``       ``route_detail.tcl``      Detailed route
-``15_route_eco.odb``   ``route_eco.tcl``         Repair on extracted wires,
+``12_route_global``    ``route_global.tcl``      Global route, repair with
+                                                 incremental routes, antennas
+``13_route.odb``       ``route_detail.tcl``      Detailed route
+``14_route_eco.odb``   ``route_eco.tcl``         Repair on extracted wires,
                                                  whole reroute
 ``final.odb``          ``final.tcl``             Filler, supply connection, DEF
                                                  and netlist

@@ -165,4 +165,5 @@ the trace cluster harder to route. Whether a fresh route of the
 repaired design converges, and its timing, are not known yet, and the
 new reroute stage depends on both. The global route stage of commit
 a841dbf was started on this machine at the time of this record and had
-not finished.
+not finished. Run T23 gives the outcome: no convergence after 100
+iterations, and the reroute stage was removed.

@@ -104,17 +104,16 @@ top-cts: top-place
 
 top-route-global: top-cts
 	$(call top_stage,12_route_global,route_global.tcl,11_cts,flow/stress_engine/eco_budgets.tcl flow/stress_engine/trace_ports.tcl flow/stress_engine/trace_hold.tcl flow/stress_engine/estimate_rc.tcl flow/stress_engine/legalize.tcl flow/stress_engine/route_layers.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC) REPORT_DIR=$(TOP_REPORTS))
-	$(call top_stage,13_reroute,reroute.tcl,12_route_global,flow/stress_engine/eco_budgets.tcl flow/stress_engine/trace_ports.tcl flow/stress_engine/estimate_rc.tcl flow/stress_engine/legalize.tcl flow/stress_engine/route_layers.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC) REPORT_DIR=$(TOP_REPORTS))
 
 top-route: top-route-global
-	$(call top_stage,14_route,route_detail.tcl,13_reroute,,REPORT_DIR=$(TOP_REPORTS) THREADS=$(TOP_ROUTE_THREADS))
-	$(call top_stage,15_route_eco,route_eco.tcl,14_route,flow/stress_engine/eco_budgets.tcl flow/stress_engine/trace_ports.tcl flow/stress_engine/trace_hold.tcl flow/stress_engine/estimate_rc.tcl flow/stress_engine/extraction.tcl flow/stress_engine/extract_spef.tcl flow/stress_engine/legalize.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC) REPORT_DIR=$(TOP_REPORTS) THREADS=$(TOP_ROUTE_THREADS))
+	$(call top_stage,13_route,route_detail.tcl,12_route_global,,REPORT_DIR=$(TOP_REPORTS) THREADS=$(TOP_ROUTE_THREADS))
+	$(call top_stage,14_route_eco,route_eco.tcl,13_route,flow/stress_engine/eco_budgets.tcl flow/stress_engine/trace_ports.tcl flow/stress_engine/trace_hold.tcl flow/stress_engine/estimate_rc.tcl flow/stress_engine/extraction.tcl flow/stress_engine/extract_spef.tcl flow/stress_engine/legalize.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC) REPORT_DIR=$(TOP_REPORTS) THREADS=$(TOP_ROUTE_THREADS))
 
 top-final: top-route
 	$(TOP_STAGE) --name final --out $(TOP_BUILD)/final.odb --out $(TOP_BUILD)/final.def --out $(TOP_BUILD)/final.v \
-	  --in flow/common/final.tcl $(TOP_SCRIPTS) $(TOP_VIEWS) --after $(TOP_BUILD)/15_route_eco.odb \
+	  --in flow/common/final.tcl $(TOP_SCRIPTS) $(TOP_VIEWS) --after $(TOP_BUILD)/14_route_eco.odb \
 	  --log $(TOP_LOGS)/final.log --quiet \
-	  -- env $(TOP_ENV) IN_DB=$(TOP_BUILD)/15_route_eco.odb OUT_DB=$(TOP_BUILD)/final.odb OUT_DEF=$(TOP_BUILD)/final.def \
+	  -- env $(TOP_ENV) IN_DB=$(TOP_BUILD)/14_route_eco.odb OUT_DB=$(TOP_BUILD)/final.odb OUT_DEF=$(TOP_BUILD)/final.def \
 	  OUT_V=$(TOP_BUILD)/final.v OPEN_TCL=flow/stress_engine/open.tcl FILL_TAGS="L R SL" \
 	  openroad -no_init -exit flow/common/final.tcl
 

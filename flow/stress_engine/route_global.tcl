@@ -55,10 +55,44 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The new cells are legalized here and routed with the whole design at the
-# next stage (reroute.tcl).
+# The repaired design is routed incrementally, with the trace port cells
+# held where they were fixed (legalize.tcl). A fresh global route of run
+# T21's repaired design still had overflow in the trace cluster and the
+# north band over column 3 after 100 congestion iterations, and then
+# began dropping the clock nets' wide-wire rule one net at a time.
+global_route -start_incremental
 legalize_held
+global_route -end_incremental -congestion_report_file $env(REPORT_DIR)/congestion_timing.rpt
+
+# In run T19 setup read +10.1 ps after its repair and -54.3 ps (TNS
+# -482.2 ps) once hold repair had run and the new cells had been
+# legalized and routed, which left the routed repair stage a setup miss
+# as well as the routed wires' own. Setup is therefore repaired once more
+# on the legalized, rerouted design, keeping every buffer (see
+# route_eco.tcl), and the new cells are legalized and routed again. The
+# reports before and after give the two steps' shares.
+estimate_parasitics -global_routing
+puts "route_global: after legalization and reroute"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+global_route -start_incremental
+legalize_held
+global_route -end_incremental -congestion_report_file $env(REPORT_DIR)/congestion_setup.rpt
+puts "route_global: after the second setup repair, legalized and rerouted"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas
 check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 report_design_area
 
 save_stage $env(OUT_DB)

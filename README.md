@@ -75,9 +75,11 @@ the top's registers lie from 42.0 ps before their mean to 40.0 ps after
 it at SS, but the stage ended at setup -866 ps, because its
 legalization moved 189 of the fixed trace port cells and the
 incremental router took their port nets far round the trace cluster.
-The trace port cells now stay fixed, and a new stage routes the
-repaired design afresh before the detailed route (commit a841dbf). No
-top of the current flow has been routed in detail or signed off.
+The trace port cells now stay fixed (commit a841dbf). A fresh global
+route of run T21's repaired design did not converge within 100
+congestion iterations (run T23), so the global route stage again routes
+each repair's changes incrementally. No top of the current flow has
+been routed in detail or signed off.
 
 The ECO revision's stages, sign-off configurations and own checks are
 written and wait for a signed-off base (trial on run T06's global route,
