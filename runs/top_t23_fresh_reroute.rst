@@ -56,8 +56,8 @@ enable leaves, and 58 in the north band over columns 3 and 5 (x 320 to
 T21's own first route of the unrepaired tree database converged after
 32 iterations.
 
-Decision (commit of this record)
-================================
+Decision (commit 90900be)
+=========================
 
 A fresh route of the repaired top does not converge within the stage's
 100 iterations, and the wide-wire rule that it then drops is what keeps

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] trace_ports.tcl]
 # Seconds since the stage began, in the log at each step
 set start_time [clock seconds]
 proc phase {text} {
@@ -30,6 +31,7 @@ set leaf_cell        BUFx4_ASAP7_75t_L
 set delay_cells      {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
 set delay_cell       BUFx4_ASAP7_75t_R
 set leaf_sinks       20
+set trace_leaf_sinks 6
 set leaf_span        30.0
 set trunk_segment    42.0
 set band_loads       16
@@ -150,11 +152,12 @@ proc gate_sinks {gate} {
 # Registers are grouped into leaves of at most leaf_sinks within leaf_span,
 # each driven by one leaf buffer at its centre. The leaf buffers of one
 # band of a column are driven by band buffers, at most band_loads each.
-proc leaves {prefix net flops} {
+proc leaves {prefix net flops {limit 0}} {
+  if {!$limit} { set limit $::leaf_sinks }
   set entries [lmap iterm $flops { concat [list $iterm] [location $iterm] }]
   set inputs {}
   set index 0
-  foreach cluster [clusters $entries $::leaf_sinks $::leaf_span] {
+  foreach cluster [clusters $entries $limit $::leaf_span] {
     set centre [centroid [lmap entry $cluster { lrange $entry 1 2 }]]
     set leaf_net [clock_buffer ${prefix}_leaf_$index $::leaf_cell $net {*}$centre]
     foreach entry $cluster { [lindex $entry 0] connect $leaf_net }
@@ -164,8 +167,8 @@ proc leaves {prefix net flops} {
   return $inputs
 }
 
-proc band {prefix tap flops} {
-  set entries [leaves $prefix NULL $flops]
+proc band {prefix tap flops {limit 0}} {
+  set entries [leaves $prefix NULL $flops $limit]
   set inputs {}
   set index 0
   foreach cluster [clusters $entries $::band_loads 1e9] {
@@ -441,6 +444,28 @@ proc build_clock {clock stages centre_stages} {
     dict set taps $tap 1
   }
 
+  # Streams 0 and 1 enter over short pin wires, and run T21's global route
+  # stage clocked their input registers 27 ps after the top's mean at SS
+  # from the centre's full leaves, so hold repair put 723 buffers in the
+  # trace cluster. Their registers get light leaves of their own, which
+  # clock them earlier, and stay out of the centre's balance.
+  set early {}
+  if {$clock eq "core_clk"} {
+    foreach stream {0 1} {
+      foreach name [trace_ports::port_names $stream] {
+        foreach register [lrange [trace_ports::input_cells $name] 1 end] { dict set early [$register getName] 1 }
+      }
+    }
+  }
+  set trace_flops {}
+  if {[dict exists $sinks centre,south,flops]} {
+    set rest {}
+    foreach iterm [dict get $sinks centre,south,flops] {
+      if {[dict exists $early [[$iterm getInst] getName]]} { lappend trace_flops $iterm } else { lappend rest $iterm }
+    }
+    dict set sinks centre,south,flops $rest
+  }
+
   foreach tap [dict keys $taps] {
     if {$tap eq "centre"} {
       set tap_net [chain ${clock}_centre $centre $centre_stages [expr {$die_width / 2.0 + 9.0}]]
@@ -453,6 +478,9 @@ proc build_clock {clock stages centre_stages} {
       set chain [expr {$tap eq "centre" ? "${clock}_centre" : "${clock}_column_$tap"}]
       tap_loads $chain ${chain}_$side $tap_net $side_flops $side_gates \
         [expr {$side eq "south" && $tap ne "centre"}]
+    }
+    if {$tap eq "centre" && [llength $trace_flops]} {
+      band ${clock}_trace_south $tap_net $trace_flops $::trace_leaf_sinks
     }
   }
   puts [format "cts: %s built, %d registers and %d gates on %d taps" $clock \
@@ -775,7 +803,7 @@ proc tree_cells {clock kinds} {
   set found {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![regexp "^${clock}_(centre|column_\[0-9\])_" $name]} continue
+    if {![regexp "^${clock}_(centre|column_\[0-9\]|trace)_" $name]} continue
     foreach kind $kinds {
       set pattern [dict get {leaf {_leaf_[0-9]+$} band {_(band_[0-9]+|side_[01])$}
                              tap {_(tap|gate_tap_[0-9]+)$}} $kind]

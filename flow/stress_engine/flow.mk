@@ -100,7 +100,7 @@ TOP_GDS      = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_
 .PHONY: top-cts top-route-global top-route top-final top-gds
 top-cts: top-place
 	@mkdir -p $(TOP_REPORTS)
-	$(call top_stage,11_cts,cts.tcl,10_place,flow/stress_engine/eco_budgets.tcl flow/stress_engine/route_layers.tcl flow/stress_engine/estimate_rc.tcl $(TOP_FUNC_SDC) $(TOP_SLICE_CLOCK_SS) $(TOP_SLICE_CLOCK_FF),SDC=$(TOP_FUNC_SDC) SLICE_CLOCK_SS=$(TOP_SLICE_CLOCK_SS) SLICE_CLOCK_FF=$(TOP_SLICE_CLOCK_FF))
+	$(call top_stage,11_cts,cts.tcl,10_place,flow/stress_engine/trace_ports.tcl flow/stress_engine/eco_budgets.tcl flow/stress_engine/route_layers.tcl flow/stress_engine/estimate_rc.tcl $(TOP_FUNC_SDC) $(TOP_SLICE_CLOCK_SS) $(TOP_SLICE_CLOCK_FF),SDC=$(TOP_FUNC_SDC) SLICE_CLOCK_SS=$(TOP_SLICE_CLOCK_SS) SLICE_CLOCK_FF=$(TOP_SLICE_CLOCK_FF))
 
 top-route-global: top-cts
 	$(call top_stage,12_route_global,route_global.tcl,11_cts,flow/stress_engine/eco_budgets.tcl flow/stress_engine/trace_ports.tcl flow/stress_engine/trace_hold.tcl flow/stress_engine/estimate_rc.tcl flow/stress_engine/legalize.tcl flow/stress_engine/route_layers.tcl $(TOP_FUNC_SDC),SDC=$(TOP_FUNC_SDC) REPORT_DIR=$(TOP_REPORTS))
