@@ -65,9 +65,33 @@ and 9 ps at FF from the centre's full leaves (19 or 20 registers each,
 leaves). The worst, ``u_router.g_stream[0].u_stream.input_data[70]``,
 has three hold buffers and still -20.2 ps at FF, with 293.8 ps of
 setup slack. The tightest setup path of the stage is stream 1's
-``trace1_data[24]``: its pin net carries 65.8 fF at SS (332 ps), far more
-wire than the 100 um from its pin to the cluster, so that endpoint
-leaves no room for a hold buffer.
+``trace1_data[24]``: its pin net carries 65.8 fF at SS (332 ps), so that
+endpoint leaves no room for a hold buffer. Its guide runs 390 um for the
+100 um from its pin (x 487 um) to its port buffer (x 383 um): from the
+cluster up over ``u_slice4`` on M5 to the north band at y 104 um, east
+along that band to x 474 um, and down over ``u_slice5`` on M3 to the pin.
+
+The south band, below the slices (y 0 to 20.9 um), is nearly full
+there. The table gives the nets whose horizontal guides cross a line
+across the band, against the band's tracks after the global route
+adjustments (429 on M2, 391 on M4, 294 on M6):
+
+======  ====  ====  ====  =====
+x (um)  M2    M4    M6    Total
+======  ====  ====  ====  =====
+300     36    125   158   319
+360     167   319   251   737
+420     213   352   265   830
+440     163   271   223   657
+480     141   141   123   405
+540     44    65    81    190
+======  ====  ====  ====  =====
+
+The plan's estimate for the band's busiest cross-section was about 400
+wires. Between x 360 and 440 um, M4 and M6 are 80 to 90% used, and M2
+also serves the cells' own pins there, so nets that the trace cluster's
+neighbours cannot place in the band go round through the north band,
+as in run T21.
 
 Of the database's 1,066 hold buffers, 452 stand in the trace cluster (x 360 to 430 um, y 0 to 30 um). Its
 densest bins, in the windows of streams 0 and 1 (x 373 to 393 um,
@@ -81,8 +105,9 @@ The incremental routes with held port cells are kept. The hold misses
 at streams 0 and 1 come from where their registers are clocked, so
 commit 139a9d0 gives those registers light leaves of their own (at most
 six registers) on the centre tap, outside the centre's balance, and the
-tree stage is run again with it (run T25). The long pin net of
-``trace1_data[24]`` is not yet explained.
+tree stage is run again with it (run T25). The south band's horizontal
+capacity at the centre is not changed yet; it bounds what any repair in
+the trace cluster can add.
 
 What was not checked
 ====================
