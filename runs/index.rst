@@ -74,4 +74,5 @@ T22   slice   reroute     171f4a2    \-        \-         \-         \-         
 T23   top     fresh GR    afe87b7    \-        \-         \-         147         \-     \-           top_t23_fresh_reroute.rst
 T24   top     global rt.  90900be    +1.1      0          -20.2      0           \-     5,279        top_t24_held_incremental.rst
 T25   top     clock tree  139a9d0    +22.0     0          -6.4       \-          \-     5,136        top_t25_trace_leaves.rst
+T25   top     global rt.  139a9d0    +5.1      0          +10.2      0           \-     5,289        top_t25_trace_leaves.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

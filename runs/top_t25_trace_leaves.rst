@@ -47,5 +47,27 @@ and hold -6.4 ps (run T21: +24.4 and -36.3 ps).
 Global route stage
 ==================
 
-The global route stage of this run was started at 09:09 on the same
-machine and had not finished when this record was written.
+The global route stage took 6,718 s (peak 3,196 MB). Every
+legalization held 577 clock tree cells and the 600 trace port cells
+with none overlapping. Its steps read, on its own estimates (SS, 5% OCV):
+
+==============================================  ==========  =========  ==========
+Step                                            Setup (ps)  Hold (ps)  Setup TNS
+                                                                       (ps)
+==============================================  ==========  =========  ==========
+Before repair (fresh route)                     -133.8      -54.9      \-
+Slew repair (433 buffers), setup repair (215),  -6.2        +10.0      -9.8
+hold repair (526 buffers, scan_en free)
+Legalized and routed incrementally              -72.1       +10.2      -945.0
+Second setup repair (14 buffers)                +5.1        +10.2      0
+==============================================  ==========  =========  ==========
+
+Hold before repair is -54.9 ps against run T24's -94.6 ps, and hold
+repair met its 10 ps margin with 526 buffers, where run T24's stopped at
+-22.5 ps. The stage ends with setup and hold met on global routes
+(56,237 um2 of cells and macros, of which the top's own 5,289 um2).
+The incremental route after hold repair cost 66 ps of setup, more than
+run T24's 14 ps, which the second setup repair recovered. Where the
+526 hold buffers stand, and the arrival at the trace registers, were not
+read before this record was written. The database was not routed in
+detail.

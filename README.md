@@ -82,8 +82,9 @@ each repair's changes incrementally. With the port cells held, run T24's
 global route stage ended at setup +1.1 ps and hold -20.2 ps, the hold
 misses on the input registers of trace streams 0 and 1, which the centre's
 full leaves clock 27 ps after the top's mean at SS; those registers now
-have light leaves of their own (commit 139a9d0). No top of the current
-flow has been routed in detail or signed off.
+have light leaves of their own (commit 139a9d0), and run T25's global
+route stage ends with setup +5.1 ps and hold +10.2 ps on its estimates.
+No top of the current flow has been routed in detail or signed off.
 
 The ECO revision's stages, sign-off configurations and own checks are
 written and wait for a signed-off base (trial on run T06's global route,
