@@ -223,15 +223,19 @@ module ring_node (
   // Core domain: access
   // ==========================================================================
 
+  // The request synchronizer is outside the core reset: through a core reset
+  // it goes on showing the ring's standing request, so alive stays low until
+  // that request falls and the access is not made a second time.
   synchronizer u_request_sync (
     .clk      (core_clk),
-    .reset_n  (core_rst_n),
+    .reset_n  (1'b1),
     .data_in  (request),
     .data_out (request_seen)
   );
 
   // Alive rises only while no request is seen. A request cut by a core reset
-  // then gets status 2 instead of being carried out a second time.
+  // then gets status 2, or the answer held from before the reset where the
+  // ring side had seen its acknowledge, and is never carried out again.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       alive       <= 1'b0;
