@@ -20,6 +20,7 @@ module request_agent #(
   input  logic [15:0]       seed,
   input  logic [19:0]       region,
   input  logic [7:0][11:0]  set_index,
+  input  logic [7:0][2:0]   set_key_slot,
   input  logic [31:0]       cycle_count,
 
   output logic              request_valid,
@@ -101,12 +102,18 @@ module request_agent #(
     .gated_clk (draw_clk)
   );
 
-  // Key {alias, set slot}: row is the alias, slice is the folded key
+  // The flit carries the drawn slot's set index. The line's key is {alias,
+  // key slot}, the key slot being the lowest valid slot with that set index,
+  // as the router keys its records: row is the alias, slice is the folded key.
+  logic [2:0] key_slot;
+
+  assign key_slot = set_key_slot[set_slot];
+
   always_ff @(posedge draw_clk) begin
     draw_opcode <= opcode_mix[2 * mix_index +: 2];
     draw_alias  <= line_alias;
     draw_set    <= set_index[set_slot];
-    draw_slice  <= set_slot ^ line_alias[2:0] ^ line_alias[5:3] ^ {1'b0, line_alias[7:6]};
+    draw_slice  <= key_slot ^ line_alias[2:0] ^ line_alias[5:3] ^ {1'b0, line_alias[7:6]};
   end
 
   // ==========================================================================

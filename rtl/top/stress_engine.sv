@@ -202,6 +202,7 @@ module stress_engine (
   logic [19:0]       region;
   logic [7:0][11:0]  set_index;
   logic [7:0]        set_valid;
+  logic [7:0][2:0]   set_key_slot;
   logic [7:0]        agent_enable;
   logic [7:0]        agent_random_gap;
   logic [7:0][7:0]   agent_gap;
@@ -272,6 +273,20 @@ module stress_engine (
   // Request agents
   // ==========================================================================
 
+  // Line key slot of each set slot, shared by the agents: the lowest valid
+  // slot whose set index matches, as the router keys a record (interface
+  // section 3.3); a slot that no valid slot matches keys with itself.
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      set_key_slot[slot] = 3'(slot);
+      for (int match = 7; match >= 0; match--) begin
+        if (set_valid[match] && (set_index[match] == set_index[slot])) begin
+          set_key_slot[slot] = 3'(match);
+        end
+      end
+    end
+  end
+
   logic [7:0]        agent_issue_valid;
   logic [7:0][28:0]  agent_issue_data;
   logic [7:0]        agent_done_valid;
@@ -294,6 +309,7 @@ module stress_engine (
     .seed           (agent_seed[0]),
     .region         (region),
     .set_index      (set_index),
+    .set_key_slot   (set_key_slot),
     .cycle_count    (cycle_count),
     .request_valid  (request_valid[0]),
     .request_data   (request_data[0]),
@@ -323,6 +339,7 @@ module stress_engine (
     .seed           (agent_seed[1]),
     .region         (region),
     .set_index      (set_index),
+    .set_key_slot   (set_key_slot),
     .cycle_count    (cycle_count),
     .request_valid  (request_valid[1]),
     .request_data   (request_data[1]),
@@ -352,6 +369,7 @@ module stress_engine (
     .seed           (agent_seed[2]),
     .region         (region),
     .set_index      (set_index),
+    .set_key_slot   (set_key_slot),
     .cycle_count    (cycle_count),
     .request_valid  (request_valid[2]),
     .request_data   (request_data[2]),
@@ -381,6 +399,7 @@ module stress_engine (
     .seed           (agent_seed[3]),
     .region         (region),
     .set_index      (set_index),
+    .set_key_slot   (set_key_slot),
     .cycle_count    (cycle_count),
     .request_valid  (request_valid[3]),
     .request_data   (request_data[3]),
@@ -410,6 +429,7 @@ module stress_engine (
     .seed           (agent_seed[4]),
     .region         (region),
     .set_index      (set_index),
+    .set_key_slot   (set_key_slot),
     .cycle_count    (cycle_count),
     .request_valid  (request_valid[4]),
     .request_data   (request_data[4]),
@@ -439,6 +459,7 @@ module stress_engine (
     .seed           (agent_seed[5]),
     .region         (region),
     .set_index      (set_index),
+    .set_key_slot   (set_key_slot),
     .cycle_count    (cycle_count),
     .request_valid  (request_valid[5]),
     .request_data   (request_data[5]),
@@ -468,6 +489,7 @@ module stress_engine (
     .seed           (agent_seed[6]),
     .region         (region),
     .set_index      (set_index),
+    .set_key_slot   (set_key_slot),
     .cycle_count    (cycle_count),
     .request_valid  (request_valid[6]),
     .request_data   (request_data[6]),
@@ -497,6 +519,7 @@ module stress_engine (
     .seed           (agent_seed[7]),
     .region         (region),
     .set_index      (set_index),
+    .set_key_slot   (set_key_slot),
     .cycle_count    (cycle_count),
     .request_valid  (request_valid[7]),
     .request_data   (request_data[7]),
