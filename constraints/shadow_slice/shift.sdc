@@ -29,8 +29,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan shift at 100 MHz on both clocks
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift at 100 MHz on both clocks. The functional mode holds scan_en
+# low. Here scan_en is not held: it is an input of both clocks (below), so
+# that its paths to every scan select and clock gate SE pin are timed for
+# setup and hold, and the switch between shift and capture is checked.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -63,6 +65,16 @@ set ring [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n scan_in[3]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0    $ring_inputs
+
+# scan_en reaches registers of both clocks and is timed at each clock's
+# registers against that clock. Its paths from one clock's input delay to
+# the other clock's registers are the asynchronous pairs, not checked.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0    [get_ports scan_en]
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0    -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[3]}]
 set_output_delay {*}$ring -max 4000 $ring_outputs

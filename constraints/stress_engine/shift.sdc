@@ -22,7 +22,9 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 # Mode
 # ----------------------------------------------------------------------------
 # Scan shift at 100 MHz on both clocks. The functional mode holds scan_en low.
-set_case_analysis 1 [get_ports scan_en]
+# Here scan_en is not held: it is an input of both clocks (below), so that
+# its paths to every scan select and clock gate SE pin are timed for setup
+# and hold, and the switch between shift and capture is checked.
 
 # ----------------------------------------------------------------------------
 # Port environment
@@ -45,6 +47,14 @@ set core_inputs [get_ports {req*_ready trace*_valid trace*_data[*] core_rst_n
                             scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5]}]
 set_input_delay  {*}$core -max 4000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
+
+# scan_en reaches registers of both clocks; each clock's registers are timed
+# against their own clock. The pairs across the clocks fall under the
+# crossing bounds at the end of this file.
+set_input_delay  {*}$core -max 4000 [get_ports scan_en]
+set_input_delay  {*}$core -min 0    [get_ports scan_en]
+set_input_delay  {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring -min 0    -add_delay [get_ports scan_en]
 
 set core_outputs [get_ports {req*_valid req*_data[*] trace*_ready err_trigger
                              scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5]}]

@@ -69,3 +69,19 @@ proc open_test_held_gates {} {
   }
   return [llength $pins]
 }
+
+# ----------------------------------------------------------------------------
+# scan_en during repair
+# ----------------------------------------------------------------------------
+# The functional mode holds scan_en low. Repair frees it, so that the shift
+# paths into SI are repaired as well, and gives it the shift mode's earliest
+# arrival (0 ps at each clock's mean), so that its own hold into every scan
+# select and SE pin is repaired. Its setup is left to the shift mode, where
+# it has 40% of the 10 ns period.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
+  set_input_delay -min 0 {*}[at_mean_arrival ring_clk] -add_delay [get_ports scan_en]
+  set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+}

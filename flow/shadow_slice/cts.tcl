@@ -6,7 +6,7 @@ source $env(FLOW_COMMON)/session.tcl
 open_stage $env(IN_DB)
 read_sdc $env(SDC)
 set_dont_use [get_lib_cells $env(DONT_USE)]
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # The platform's clock wire estimate (51 ohm/um) is far above M5's.
 set_wire_rc -clock -layer M5
@@ -64,7 +64,7 @@ detailed_placement
 # is read again once the tree is there.
 set ::clock_tree_built 1
 read_sdc $env(SDC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

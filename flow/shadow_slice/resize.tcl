@@ -9,7 +9,7 @@ set_dont_use [get_lib_cells $env(DONT_USE)]
 
 # scan_en is left free while repairing, so that its tree is buffered like
 # any other net and the shift paths into SI are timed at the core period.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 estimate_parasitics -placement
 

@@ -7,7 +7,7 @@ open_stage $env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_dont_use [get_lib_cells $env(DONT_USE)]
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
