@@ -74,9 +74,9 @@
       "+test=imbalance",
       "+test=errors",
       "+test=ring_control,drain_restart",
-      "+test=core_reset,reset_ports",
+      "+test=core_reset,reset_ports,reset_access",
       "+test=ring_reset",
-      "+test=agents,late_completion",
+      "+test=agents,late_completion,repeated_set",
       "+test=model_cases"
     ]
   },

@@ -395,8 +395,8 @@ module reference_model (
   function automatic void check_flit(int a, flit_t flit, int loaded);
     logic [31:0] control;
     logic [10:0] key;
-    int slot, slice, row, set_slot, count, gap, field;
-    bit room;
+    int slot, slice, row, count, gap, field;
+    bit room, drawable;
     string who;
     who     = $sformatf("agent %0d flit %024h", a, flit);
     control = agent_control[a];
@@ -430,8 +430,14 @@ module reference_model (
       fail($sformatf("%s line %010h is not tracked", who, flit.line));
       return;
     end
-    set_slot = key[2:0];
-    if ((set_slot & ~control[18:16]) != 0) fail($sformatf("%s set slot %0d outside slot mask %0d", who, set_slot, control[18:16]));
+
+    // The line is keyed by the lowest slot with its set index, but the agent
+    // may have drawn any slot that holds that index
+    drawable = 1'b0;
+    for (int s = 0; s < 8; s++)
+      if ((3'(s) & ~control[18:16]) == 3'd0 && layout.set_index[s] == flit.line[11:0]) drawable = 1'b1;
+    if (!drawable)
+      fail($sformatf("%s set index %03h is in no slot of slot mask %0d", who, flit.line[11:0], control[18:16]));
     if ((flit.line[19:12] & ~control[31:24]) != 0)
       fail($sformatf("%s alias %02h outside alias mask %02h", who, flit.line[19:12], control[31:24]));
     slice = key_slice(key);

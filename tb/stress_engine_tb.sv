@@ -2162,6 +2162,242 @@ module stress_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // repeated_set: set slots that share one set index
+  // --------------------------------------------------------------------------
+  // Slot 1 and the slots in shared hold one set index. Agent 0 writes that
+  // line through any of them, and the router keys its records with slot 1, so
+  // the agent's notices must key the line with slot 1 as well, whichever slot
+  // it drew. Every completion then frees its entry and the agent's slot.
+  task automatic repeated_set_phase(logic [7:0] shared, int slot_mask, int window);
+    flit_t flit;
+    logic [11:0] index;
+    logic [31:0] value;
+    int flits, on_line, disarmed;
+    bit counting;
+    index = set_index(1);
+    for (int s = 0; s < 8; s++) begin
+      logic [11:0] wanted = shared[s] ? index : set_index(s);
+      if (!model.layout.set_valid[s] || model.layout.set_index[s] != wanted)
+        write_reg(TOP_NODE, REG_SET_SLOT + 8'(s), {1'b1, 19'd0, wanted});
+    end
+    fabric.layout = model.layout;
+    setup_agent(0, 1'b1, 1'b0, 0, slot_mask, 8'h00, MIX_RFO, 16'h3A5D);
+    for (int s = 0; s < 4; s++) write_reg(s, REG_CONTROL, 32'd1);
+
+    // Every flit answered at once, those on the shared index counted
+    flits    = 0;
+    on_line  = 0;
+    counting = 1'b1;
+    fabric.capture_agent[0] = 1'b1;
+    fork
+      while (counting) begin
+        @(negedge core_clk);
+        while (fabric.captured.size() > 0) begin
+          flit = fabric.captured.pop_front();
+          void'(fabric.captured_agent.pop_front());
+          flits++;
+          if (flit.line[11:0] == index) on_line++;
+          fabric.answer_flit(0, flit);
+        end
+      end
+      begin
+        arm();
+        cycles(window);
+        write_status(TOP_NODE, REG_RUN_CONTROL, 32'd0, STATUS_DONE);
+        disarmed = model.cycle;
+        wait_quiet(40);
+        counting = 1'b0;
+      end
+    join
+    fabric.capture_agent[0] = 1'b0;
+    $display("repeated_set: slot mask %0d, %0d of %0d flits on set index %03h", slot_mask, on_line, flits, index);
+    if (on_line < 16) fail($sformatf("bench: agent 0 issued %0d flits on set index %03h", on_line, index));
+
+    // Slots freed by the completions, so the drain ends on them
+    read_reg(TOP_NODE, REG_OUTSTANDING, value);
+    if (value[3:0] != 4'd0)
+      fail($sformatf("slot mask %0d: agent 0 holds %0d slots with every completion in", slot_mask, value[3:0]));
+    read_reg(TOP_NODE, REG_RUN_CONTROL, value);
+    if (value != IDLE)
+      fail($sformatf("slot mask %0d: run state %0d %0d cycles after the disarm, DRAIN_LIMIT 2000", slot_mask, value,
+                     model.cycle - disarmed));
+    wait_idle(4000);
+
+    // No error in the slices the agent reaches
+    if (err_trigger) fail($sformatf("slot mask %0d: err_trigger high", slot_mask));
+    for (int s = 0; s < 4; s++) begin
+      read_reg(s, REG_ERROR_STATUS, value);
+      if (value[0]) fail($sformatf("slot mask %0d: slice %0d ERROR_STATUS %08h", slot_mask, s, value));
+      for (int c = 4; c <= 5; c++) begin
+        read_reg(s, REG_ERRORS + 8'(c - 1), value);
+        if (value != 0)
+          fail($sformatf("slot mask %0d: slice %0d counts %0d errors of class %0d", slot_mask, s, value, c));
+      end
+    end
+    read_reg(1, REG_COMPLETIONS, value);
+    if (value != on_line)
+      fail($sformatf("slot mask %0d: slice 1 checked %0d completions for %0d flits on its line", slot_mask, value,
+                     on_line));
+  endtask
+
+  task automatic run_repeated_set();
+    power_on();
+    if (model.layout.region != REGION_VALUE) write_reg(TOP_NODE, REG_REGION, {12'd0, REGION_VALUE});
+    write_reg(TOP_NODE, REG_AGE_LIMIT, 32'd16);
+    write_reg(TOP_NODE, REG_DRAIN_LIMIT, 32'd2000);
+    fabric.completion_first_percent = 0;
+
+    // Slot 3 repeats slot 1 and is drawn with it. Then slot 2 repeats it
+    // too, and is drawn while slot 1 lies outside the slot mask.
+    repeated_set_phase(8'h08, 3, 3000);
+    repeated_set_phase(8'h0C, 2, 1500);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_access: short core resets between a ring access and its answer
+  // --------------------------------------------------------------------------
+  localparam int          CUT_STARTS    = 9;
+  localparam int          CUT_SHORTEST  = 2;
+  localparam int          CUT_LONGEST   = 9;
+  localparam int          DROPPED_SLICE = 0;
+  localparam int          DROPPED_ROW   = 9;
+  localparam logic [31:0] CUT_LIMIT     = 32'h0000_0321;
+
+  int    drained_lengths [2] = '{CUT_SHORTEST, CUT_LONGEST};
+  string cut_names   [3] = '{"CYCLE_COUNT", "DRAIN_LIMIT", "DROPPED"};
+  int    cut_windows [3] = '{default: 0};
+  int    cut_resets  [3] = '{default: 0};
+  int    cut_answers [3] = '{default: 0};
+
+  // The node takes the request's last byte at ring edge R, a slice one edge
+  // per node after the top, and raises its request at R + 1. The core side
+  // makes the access at the third core edge after that, and the ring side
+  // first samples the acknowledge at R + 2. core_rst_n falls start cycles
+  // after the access, and the node takes the reset four core edges later at
+  // the top, five at a slice. A reset taken before R + 2 cuts the access.
+  task automatic cut_access(int node, logic [1:0] operation, logic [7:0] address, logic [31:0] data, int start,
+                            int length, output logic [1:0] status, output logic [31:0] value, output bit cut,
+                            output int fall);
+    realtime raised, sampled, taken;
+    int bytes, edges, take_edges;
+    bit done;
+    take_edges = node == TOP_NODE ? 4 : 5;
+    fork
+      ring_access(node, operation, address, data, status, value, done);
+      begin
+        bytes = 0;
+        while (bytes < 6) begin
+          @(posedge ring_clk);
+          bytes = ring_in_valid ? bytes + 1 : 0;
+        end
+        repeat (node == TOP_NODE ? 1 : node + 2) @(posedge ring_clk);
+        raised  = $realtime;
+        sampled = raised + 10.0;
+
+        // A core edge at the same instant as R + 1 samples the request low
+        edges = 0;
+        while (edges < 3 + start) begin
+          @(posedge core_clk);
+          if ($realtime > raised) edges++;
+        end
+        #0.3;
+        core_rst_n = 1'b0;
+        fall       = model.cycle;
+        for (int n = 1; n <= (length > take_edges ? length : take_edges); n++) begin
+          @(posedge core_clk);
+          if (n == take_edges) taken = $realtime;
+          if (n == length) begin
+            #0.3;
+            core_rst_n = 1'b1;
+          end
+        end
+      end
+    join
+
+    // A ring edge samples the acknowledge before a core edge at the same
+    // instant clears it
+    cut = taken < sampled - 0.0005;
+    if (!done) fail($sformatf("no answer from node %0d to an access cut by a core reset", node));
+  endtask
+
+  function automatic void cut_outcome(int target, int start, int length, logic [1:0] status, logic [31:0] value,
+                                      bit cut, bit answer_kept);
+    string what;
+    what = $sformatf("%s, core reset %0d cycles after the access for %0d cycles", cut_names[target], start, length);
+    if (cut) cut_windows[target]++;
+    if (status == STATUS_IN_RESET) begin
+      cut_resets[target]++;
+    end else if (cut) begin
+      fail($sformatf("%s, taken before the ring sampled the acknowledge: status %0d data %08h, status 2 expected",
+                     what, status, value));
+    end else if (status == STATUS_DONE && answer_kept) begin
+      cut_answers[target]++;
+    end else begin
+      fail($sformatf("%s: status %0d data %08h, status 2 or the answer from before the reset expected", what,
+                     status, value));
+    end
+  endfunction
+
+  task automatic run_reset_access();
+    logic [31:0] value, dropped;
+    logic [39:0] line;
+    logic [1:0]  status;
+    int sent, fall, base;
+    bit cut;
+    power_on();
+
+    // CYCLE_COUNT: the count answered must be from before the reset. The
+    // reads need no idle engine, so one drain follows the whole sweep.
+    for (int start = 0; start < CUT_STARTS; start++)
+      for (int length = CUT_SHORTEST; length <= CUT_LONGEST; length++) begin
+        base = model.reset_rise;
+        sent = model.cycle;
+        cut_access(TOP_NODE, RING_READ, REG_CYCLE_COUNT, 32'd0, start, length, status, value, cut, fall);
+        cut_outcome(0, start, length, status, value, cut, value >= sent - base - 8 && value <= fall - base + 8);
+        cycles(40);
+      end
+    wait_idle(6000);
+
+    // DRAIN_LIMIT written while idle, then DROPPED of one slice made nonzero
+    // while idle. Each reset brings a drain of 4095 cycles before the next,
+    // so these two take the shortest and longest reset only.
+    for (int start = 0; start < CUT_STARTS; start++)
+      foreach (drained_lengths[index]) begin
+        int length = drained_lengths[index];
+        cut_access(TOP_NODE, RING_WRITE, REG_DRAIN_LIMIT, CUT_LIMIT, start, length, status, value, cut, fall);
+        cut_outcome(1, start, length, status, value, cut, 1'b1);
+        read_reg(TOP_NODE, REG_DRAIN_LIMIT, value);
+        if (value != 32'd4095)
+          fail($sformatf("DRAIN_LIMIT %0d after a write cut by a core reset, the reset value 4095 expected", value));
+        wait_idle(6000);
+
+        // REGION is 0 after the reset, so set slot 0 alone tracks the line
+        write_reg(TOP_NODE, REG_SET_SLOT, 32'h8000_0000);
+        fabric.layout = model.layout;
+        line = line_at(DROPPED_SLICE, DROPPED_ROW);
+        for (int i = 0; i < 3; i++) send(fabric.home_stream(line), GRANT_S, 4 + i, line, 1'b0, 6'd0, 16'd0, 0);
+        wait_quiet(70);
+        read_reg(DROPPED_SLICE, REG_DROPPED, dropped);
+        if (dropped == 0) fail("bench: DROPPED is 0 before the access");
+        cut_access(DROPPED_SLICE, RING_READ, REG_DROPPED, 32'd0, start, length, status, value, cut, fall);
+        cut_outcome(2, start, length, status, value, cut, value == dropped);
+        wait_idle(6000);
+      end
+
+    // The sweep must straddle the window
+    for (int target = 0; target < 3; target++) begin
+      $display("reset_access: %s, %0d resets before the acknowledge was sampled, %0d answers of status 2, %0d kept",
+               cut_names[target], cut_windows[target], cut_resets[target], cut_answers[target]);
+      if (cut_windows[target] == 0)
+        fail($sformatf("bench: no core reset of the %s sweep came before the ring sampled the acknowledge",
+                       cut_names[target]));
+      if (cut_resets[target] == 0 || cut_answers[target] == 0)
+        fail($sformatf("bench: the %s sweep gave %0d answers of status 2 and %0d from before the reset",
+                       cut_names[target], cut_resets[target], cut_answers[target]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
   task automatic run_test(string name);
@@ -2182,6 +2418,8 @@ module stress_engine_tb;
       "reset_ports":         run_reset_ports();
       "drain_restart":       run_drain_restart();
       "late_completion":     run_late_completion();
+      "repeated_set":        run_repeated_set();
+      "reset_access":        run_reset_access();
       default: begin
         fail($sformatf("unknown test %s", name));
         $finish;
@@ -2197,7 +2435,7 @@ module stress_engine_tb;
     string word;
     $timeformat(-9, 3, " ns", 12);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    limit_us = 400;
+    limit_us = 1200;
     fork
       begin
         #(limit_us * 1000.0);
