@@ -51,10 +51,11 @@ never has more than eight transactions of one agent outstanding.
 2.3 Ring controller
 -------------------
 
-The controller keeps one request outstanding on the ring at a time and
-sends the next request after the previous response has left the last node.
-A request to a node that is busy is dropped, so a controller that times
-out must wait for the ring to be quiet before it retries.
+The controller keeps one request outstanding on the ring at a time, sends
+no other frame while it is, and sends the next request after the previous
+response has left the last node. A request to a node that is busy is
+dropped, and so is a frame that meets a node's response, so a controller
+that times out must wait for the ring to be quiet before it retries.
 
 3 Programming sequence
 ======================

@@ -232,14 +232,20 @@ The nodes stand in the order top, slice 0 to slice 7, from `ring_in` to
 forwards every frame that is not a request to it. It takes a request to
 itself off the ring, carries out the access in `core_clk`, and then sends
 a response with its own node number, the register address, the status,
-and the read data (a read) or the written data (a write). Only one request
-may be outstanding on the ring: the controller sends the next request
-after the response of the previous one has left `ring_out`. A request that
-reaches a node that is still busy with an earlier one is dropped.
+and the read data (a read) or the written data (a write). A read answered
+with status 2 or 3 carries data 0. Only one request may be outstanding on
+the ring, and no other frame is sent while it is. The controller sends the
+next request after the response of the previous one has left `ring_out`.
+A request that reaches a node that is still busy with an earlier one is
+dropped, and a frame that meets a node's response is dropped too.
 
-A response to a register whose core domain is in reset is sent without a
-`core_clk` access. If the core domain enters reset during an access, the
-response has status 2 and the write may or may not have taken effect.
+An access begins when the node takes the request's last byte. A response
+to a register whose core domain is in reset is sent without a `core_clk`
+access. If the core domain enters reset during an access, the response has
+status 2 and the write may or may not have taken effect, or, where the
+node's ring side has already seen the core side's acknowledge, the status
+and data of the access made before the reset. The access is never made
+again after the reset.
 
 4 Top-level registers
 =====================
@@ -269,8 +275,10 @@ Address    Name                 Access  Contents
 0x11+4a    AGENT_MIX a          Config  Opcode for each of 16 draws, two
                                         bits each, draw n in bits 2n+1:2n
 0x12+4a    AGENT_SEED a         Config  Bits 15:0: LFSR seed (0 loads 1)
-0x13+4a    AGENT_ISSUED a       R       Flits issued since reset
-0x30       RECORDS_ACCEPTED     R       Trace records accepted
+0x13+4a    AGENT_ISSUED a       R       Flits loaded into the request
+                                        port since reset
+0x30       RECORDS_ACCEPTED     R       Trace records taken, tracked or
+                                        not
 0x31       RECORDS_UNTRACKED    R       Trace records dropped as untracked
 0x32       CYCLE_COUNT          R       Free-running cycle counter
 0x33       OUTSTANDING          R       Bits 4a+3:4a: agent a's
@@ -322,9 +330,11 @@ Agent a issues on request port a. While armed and enabled, it issues one
 flit at a time as follows.
 
 1. Draw slot s = LFSR bits & slot mask, alias = LFSR bits & alias mask,
-   opcode = AGENT_MIX draw n, with n taken from LFSR bits.
-2. Line address = {REGION, alias, set index of SET_SLOT s}. Compute the
-   slice and row from the key {alias, s}.
+   opcode = AGENT_MIX draw n, with n taken from LFSR bits. The slot mask
+   must reach valid set slots only.
+2. Line address = {REGION, alias, set index of SET_SLOT s}. Key the line
+   as section 3.3 does, with the lowest valid slot whose set index equals
+   that of slot s, and compute the slice and row from that key.
 3. Wait until the agent has a free slot and fewer than P transactions
    outstanding in that slice, where P = INFLIGHT_ENTRIES / 8 = 6.
 4. Send the issue notice to the slice and load the flit into the request
@@ -334,8 +344,10 @@ flit at a time as follows.
 The LFSR is a 16-bit Galois LFSR with taps 16, 15, 13 and 4 that steps
 once every cycle while armed. With the random gap bit clear, the gap is
 exactly the gap field in cycles. With it set, the gap is the LFSR's low
-eight bits AND the gap field. The free slot used is the lowest free one. A
-slot is freed by the completion notice that carries its tag.
+eight bits AND the gap field. The next flit is loaded gap + 2 cycles after
+the previous one is taken, or later while it waits for room. The free slot
+used is the lowest free one. A slot is freed by the completion notice that
+carries its tag.
 
 An agent holds a drawn request until it has room. It never issues to a
 slice with P of its transactions already outstanding there, so no
@@ -353,8 +365,9 @@ Priority rotates by one stream every cycle. A stream's records for one
 slice leave in the order in which they arrived, and so do all records of
 one line.
 
-A stream's ready falls when its queue and input register cannot take
-another record. A slice never stalls, so the router has no credits.
+A stream holds at most four records in its queue and input register. Its
+ready falls at the edge that takes the fourth record while none leaves. A
+slice never stalls, so the router has no credits.
 
 4.4 Error trigger
 -----------------
@@ -450,9 +463,11 @@ again. An issue notice clears the mark of the entry that it writes. An
 entry can be both taken and expired.
 
 Every entry ages by one for every 16 cycles that it is valid, and its age
-stops at AGE_LIMIT. An entry whose age has reached AGE_LIMIT (not zero)
-raises one age error and is marked expired. It is not freed and sends no
-notice, so its agent keeps the slot and the tag. At most one entry expires
+stops at AGE_LIMIT. The age steps at a tick common to all entries every 16
+cycles, so an entry reaches AGE_LIMIT 16 (AGE_LIMIT - 1) + 1 to
+16 AGE_LIMIT cycles after it is written. An entry whose age has reached
+AGE_LIMIT (not zero) raises one age error and is marked expired. It is
+not freed and sends no notice, so its agent keeps the slot and the tag. At most one entry expires
 in a cycle, and the order among entries that reach the limit together is
 free. An entry that a record matches in the same cycle is freed by the
 record and does not expire. An expired entry takes part in every match
@@ -474,8 +489,11 @@ Two streams' records for one slice in a cycle  Higher priority goes first;
                                                the order between streams
                                                is free
 Records of one line on two streams             Stream-order error
-Issue notice and record of its transaction     Notice is in the table first
-in the same cycle                              (section 6.2)
+Issue notice and record of its transaction     Notice is in the table first.
+in the same cycle                              At the slice's pins the record
+                                               must follow its notice by at
+                                               least one cycle. The top gives
+                                               two (section 6.2)
 Issue notices of eight agents in one cycle     All written, one partition
                                                each
 Snoop that takes a writeback's data, then the  Snoop commits the token,
@@ -603,8 +621,9 @@ Slice k is node k. Its registers are listed below.
 =========  ===================  ======  ====================================
 Address    Name                 Access  Contents
 =========  ===================  ======  ====================================
-0x00       CONTROL              W       Bit 0 = 1 clears the counters and
-                                        the error capture
+0x00       CONTROL              W       Write only, reads 0. Bit 0 = 1
+                                        clears the counters and the error
+                                        capture
 0x01       ERROR_STATUS         R       Bit 0 capture valid, bits 3:1
                                         first class, bits 8:4 classes seen
                                         (bit 3+c for class c)
@@ -620,7 +639,8 @@ Address    Name                 Access  Contents
 The error capture holds the event of the first failing record after reset
 or after a clear. For an age error the captured event holds the entry's
 completion kind (CMP_RD for RD, CMP_WR for RFO and WB, CMP_FL for FL),
-tile 0, the entry's row, token and tag, tagged set and stream 0. The
+tile 0, the entry's row, token (zero for RD and FL) and tag, tagged set
+and stream 0. The
 first class is the lowest class that the record raised.
 
 8 Resets
@@ -648,9 +668,9 @@ No port output follows `core_rst_n` without a clock edge, so a running
 neighbour never sees a port change inside its setup window. Counting
 edge 1 as the first edge at which the synchronizer samples the high level
 after the reset, the top's core logic leaves reset after edge 3, the
-slices after edge 4, and `reqK_valid` and `traceK_ready` may rise from
-edge 5. A record offered in the first cycle in which `traceK_ready` is
-high is taken and handled like any other. After power-up the port
+slices after edge 4, and `reqK_valid` may rise from edge 5.
+`traceK_ready` rises at edge 6. A record offered in the first cycle in
+which `traceK_ready` is high is taken and handled like any other. After power-up the port
 outputs are unknown until edge 3 of the first reset.
 
 A core reset clears every row to unknown, every in-flight table and agent
@@ -679,7 +699,8 @@ power-up it is unknown until that second edge. A frame cut by the reset is
 lost. The core side
 completes an access that was under way and holds nothing afterwards.
 
-The top's ring node leaves reset at the third `ring_clk` edge after
-`ring_rst_n` rises and the slices' nodes one edge later. The first byte of
-a frame may therefore be presented at the fourth edge after the rise, and
-that frame is served normally. A byte presented earlier is lost.
+The top's ring node leaves reset at the second or third `ring_clk` edge
+after `ring_rst_n` rises, and the slices' nodes one edge later. A frame
+whose first byte is presented from the fourth edge after the rise is served
+normally. A frame begun earlier may be lost or cut, and its later bytes may
+leave `ring_out` as a fragment.

@@ -97,9 +97,10 @@ records. Each cycle every stream offers its oldest record whose slice is
 free, and each slice takes one record. Arbitrating among the oldest records
 for each slice, rather than among queue heads only, keeps the engine near
 four records a cycle. On uniform traffic, heads alone would collide on a
-slice in 41% of cycles and saturate near 3.3 records a cycle, while this
-choice reaches about 3.97. A slice never stalls, so back-pressure comes only
-from the router's queues.
+slice in 41% of cycles and saturate near 3.3 records a cycle. A stream
+holds at most four records in its queue and input register, which bounds
+the choice on uniform traffic (section 4.5). A slice never stalls, so
+back-pressure comes only from the router's queues.
 
 3.3 Checking
 ------------
@@ -235,9 +236,11 @@ Edge   Register
 Each slice checks one event a cycle, so the engine absorbs four events a
 cycle when the hash spreads the four streams over four slices. The
 requirement is held as at least 3,960 events per 1,000 cycles on the
-spread workload. With uniform random slices, the oldest-free-slice
-arbitration gives about 3.97 events a cycle; heads-only arbitration would
-give about 3.3.
+spread workload. With uniform random slices and every stream kept full,
+the oldest-free-slice arbitration gives about 3.78 events a cycle, because
+a stream holds at most four records, and heads-only arbitration would give
+about 3.3. The 3.97 of a fifth record to choose from is not reached. The
+bench's uniform run measures 3.71 (verification.rst, section 3).
 
 4.6 Sizing parameter
 --------------------
@@ -460,10 +463,15 @@ signed off (run S06). It has changed since, last at commit bdcbbdd, for two
 reasons: the three cases of the second design review that held
 (design_review.rst, findings 11 to 13), and the setup misses of the top's
 configuration clock gates in run T05, whose enables are now registered
-beside each gate. The RTL is frozen again at bdcbbdd, and every later
-change needs a reason from a report, a review or a failing test and is
-recorded with it. The two outlines stay as fixed at the first freeze,
-derived as above and listed below.
+beside each gate. It changed again at commits 4f49772 and b64a8ea for
+two failing tests: the ring node's request synchronizer is left out of the
+core reset, so that an access cut by a short core reset is not made a
+second time (interface.rst, section 3.5), and the agents key their issue
+notices with the lowest valid slot of the drawn set index (section 3.3).
+The RTL is frozen at b64a8ea, and every later change needs a reason from a
+report, a review or a failing test and is recorded with it. The two
+outlines stay as fixed at the first freeze, derived as above and listed
+below.
 
 =========================  ==================  ===============
 Level                      Die (um)            Area (um2)

@@ -55,88 +55,99 @@ from the idle engine that the one before leaves, with every agent disabled
 and the trigger cleared, and the slices' registers are checked once, at
 the end of the run, with the counts and captures of both tests.
 
-======================================  ============================================================
-Run                                     Checks
-======================================  ============================================================
-``workload``                            All four streams full, each on its own slices, eight agents
-                                        issuing. Prints ``events_per_kcycle`` (at least 3,960)
-``uniform``                             Random lines on four streams, each stream within 4% of an
-                                        equal share. Prints ``events_per_kcycle_uniform``
-``trigger``                             Every stream and slice, four error classes, trigger at edge
-                                        8 exactly. Prints ``trigger_latency_cycles`` (at most 10)
-``same_line``                           Seven patterns of one row at pipeline distance 1 to 3
-``crossing,overtaken_writeback``        Writeback against a read of its data, both orders. A
-                                        quarter of the agents' writebacks are overtaken by another
-                                        tile's RFO, whose snoop carries the writeback's token, and
-                                        complete up to 150 cycles later. Late answers fill one
-                                        partition per agent and slice, so every entry holds writes
-                                        and reads of tokens in flight. One agent must hold its
-                                        draws for a slice kept full. Then the overtaken writeback
-                                        in three orders: after the taker's own writeback, before
-                                        the taker's RFO, and between the two, each followed by a
-                                        read that must pass. A read of the overtaken token after
-                                        the taker's writes must fail while its taken entry is still
-                                        in flight, and so must reads of the freed overtaken token
-                                        and of a token never written. A new writeback in the freed
-                                        entry commits again. Last, three agents fill their
-                                        partitions of slice 7 with writes that are never answered.
-                                        A snoop takes each write's data, another tile's write
-                                        replaces it and the taken write completes, after which the
-                                        replacing write must be read
-``imbalance``                           One busy slice at one event a cycle, and two slices
-``errors``                              Each error class, one record in four classes, a wrong write
-                                        token, age expiry of FL and RFO. Ageing of full partitions
-                                        in rotating slices, with the first expiry of a slice at a
-                                        chosen entry, completions of the wrong kind, completions
-                                        that race their expiry without an unmatched error, and 48
-                                        entries that expire together under a flood of reads. A
-                                        write completion for each lost flush of a full partition
-                                        in slice 0 stays unmatched. A lost read in slice 0 must
-                                        expire while unmatched reads of another agent with its
-                                        slot, row and kind reach the slice in every cycle. The
-                                        first expiry of slices 1 and 5 falls on the fifth and the
-                                        sixth entry of a partition whose lower entries have
-                                        completed, and each capture must carry that entry's tag
-``ring_control,drain_restart``          Reset values, refusals in the drain after power-up, status
-                                        0, 1 and 3, forwarding latency, a busy node, refusals while
-                                        armed, both drain exits, a second write of 0 while
-                                        draining, a trigger clear while every cycle brings an
-                                        error, a known row unknown after arming. Then a disarm with
-                                        all eight slots of one agent and a full partition of
-                                        another outstanding, the drain ending on their completions,
-                                        OUTSTANDING and every INFLIGHT at 0, and a second arming in
-                                        which both fill every slot again with no age error
-``core_reset,reset_ports``              Core reset alone in mid-traffic, status 2 on every node,
-                                        no handshake in reset, a record and a ring access in the
-                                        first cycles after, the drain after the reset with its
-                                        refusals, stale records untracked and then dropped,
-                                        re-arming with a known row unknown, a reset while a
-                                        slice's response leaves the ring. Then five reset pulses
-                                        of 2 to 9 cycles at phases from 50 ps after an edge to
-                                        30 ps before one, with the ports sampled after every edge,
-                                        before the next and at both changes of ``core_rst_n``.
-                                        Valid and ready fall at edge 3, flits and records are taken
-                                        up to edge 3 and not after, and a record waiting through the
-                                        reset is taken at the first edge with ready high. After
-                                        pulse p every register of slice p reads its reset value
-``ring_reset``                          Ring reset alone in mid-traffic, cut frames, an error
-                                        raised during the reset, the first frame at the fourth edge
-``agents,late_completion``              Agent traffic end to end with random stalls and
-                                        back-invalidations, P transactions a slice, OUTSTANDING
-                                        and INFLIGHT exact. Then a read accepted by the die before
-                                        a core reset, completed in the drain without error while
-                                        arming and configuration are refused, and its slot taken
-                                        by a writeback to the same row. Then an aged entry: one age
-                                        error, its slot never drawn while kept, OUTSTANDING and
-                                        INFLIGHT counting it, and a late completion that frees it
-                                        without an unmatched error so the slot is drawn again
-``model_cases``                         Record sequences from tests/cases/model_cases.txt:
-                                        crossings at distance 1 to 3 in both orders, snoop
-                                        crossings, snoops that take a writeback's data on each
-                                        snoop kind, the protocol models' counterexamples, and
-                                        cases that must fail, among them reads of a token in flight
-                                        to another row, of another agent and of a freed entry
-======================================  ============================================================
+==========================================  ============================================================
+Run                                         Checks
+==========================================  ============================================================
+``workload``                                All four streams full, each on its own slices, eight agents
+                                            issuing. Prints ``events_per_kcycle`` (at least 3,960)
+``uniform``                                 Random lines on four streams, each stream within 4% of an
+                                            equal share. Prints ``events_per_kcycle_uniform``
+``trigger``                                 Every stream and slice, four error classes, trigger at edge
+                                            8 exactly. Prints ``trigger_latency_cycles`` (at most 10)
+``same_line``                               Seven patterns of one row at pipeline distance 1 to 3
+``crossing,overtaken_writeback``            Writeback against a read of its data, both orders. A
+                                            quarter of the agents' writebacks are overtaken by another
+                                            tile's RFO, whose snoop carries the writeback's token, and
+                                            complete up to 150 cycles later. Late answers fill one
+                                            partition per agent and slice, so every entry holds writes
+                                            and reads of tokens in flight. One agent must hold its
+                                            draws for a slice kept full. Then the overtaken writeback
+                                            in three orders: after the taker's own writeback, before
+                                            the taker's RFO, and between the two, each followed by a
+                                            read that must pass. A read of the overtaken token after
+                                            the taker's writes must fail while its taken entry is still
+                                            in flight, and so must reads of the freed overtaken token
+                                            and of a token never written. A new writeback in the freed
+                                            entry commits again. Last, three agents fill their
+                                            partitions of slice 7 with writes that are never answered.
+                                            A snoop takes each write's data, another tile's write
+                                            replaces it and the taken write completes, after which the
+                                            replacing write must be read
+``imbalance``                               One busy slice at one event a cycle, and two slices
+``errors``                                  Each error class, one record in four classes, a wrong write
+                                            token, age expiry of FL and RFO. Ageing of full partitions
+                                            in rotating slices, with the first expiry of a slice at a
+                                            chosen entry, completions of the wrong kind, completions
+                                            that race their expiry without an unmatched error, and 48
+                                            entries that expire together under a flood of reads. A
+                                            write completion for each lost flush of a full partition
+                                            in slice 0 stays unmatched. A lost read in slice 0 must
+                                            expire while unmatched reads of another agent with its
+                                            slot, row and kind reach the slice in every cycle. The
+                                            first expiry of slices 1 and 5 falls on the fifth and the
+                                            sixth entry of a partition whose lower entries have
+                                            completed, and each capture must carry that entry's tag
+``ring_control,drain_restart``              Reset values, refusals in the drain after power-up, status
+                                            0, 1 and 3, forwarding latency, a busy node, refusals while
+                                            armed, both drain exits, a second write of 0 while
+                                            draining, a trigger clear while every cycle brings an
+                                            error, a known row unknown after arming. Then a disarm with
+                                            all eight slots of one agent and a full partition of
+                                            another outstanding, the drain ending on their completions,
+                                            OUTSTANDING and every INFLIGHT at 0, and a second arming in
+                                            which both fill every slot again with no age error
+``core_reset,reset_ports,reset_access``     Core reset alone in mid-traffic, status 2 on every node,
+                                            no handshake in reset, a record and a ring access in the
+                                            first cycles after, the drain after the reset with its
+                                            refusals, stale records untracked and then dropped,
+                                            re-arming with a known row unknown, a reset while a
+                                            slice's response leaves the ring. Then five reset pulses
+                                            of 2 to 9 cycles at phases from 50 ps after an edge to
+                                            30 ps before one, with the ports sampled after every edge,
+                                            before the next and at both changes of ``core_rst_n``.
+                                            Valid and ready fall at edge 3, flits and records are taken
+                                            up to edge 3 and not after, and a record waiting through the
+                                            reset is taken at the first edge with ready high. After
+                                            pulse p every register of slice p reads its reset value.
+                                            Then core resets of 2 to 9 cycles that fall 0 to 8 cycles
+                                            after the core side's access of a CYCLE_COUNT read, and of
+                                            2 and 9 cycles across a DRAIN_LIMIT write while idle and a
+                                            read of slice 0's DROPPED made nonzero. Each answer is
+                                            status 2, or the one answer from before the reset, and each
+                                            sweep must cut an access before the ring side samples its
+                                            acknowledge
+``ring_reset``                              Ring reset alone in mid-traffic, cut frames, an error
+                                            raised during the reset, the first frame at the fourth edge
+``agents,late_completion,repeated_set``     Agent traffic end to end with random stalls and
+                                            back-invalidations, P transactions a slice, OUTSTANDING
+                                            and INFLIGHT exact. Then a read accepted by the die before
+                                            a core reset, completed in the drain without error while
+                                            arming and configuration are refused, and its slot taken
+                                            by a writeback to the same row. Then an aged entry: one age
+                                            error, its slot never drawn while kept, OUTSTANDING and
+                                            INFLIGHT counting it, and a late completion that frees it
+                                            without an unmatched error so the slot is drawn again. Then
+                                            set slots that share one set index, with the lowest of them
+                                            inside and then outside the slot mask: every flit answered,
+                                            no error, every slot freed and slice 1's completions equal
+                                            to the flits on the shared line
+``model_cases``                             Record sequences from tests/cases/model_cases.txt:
+                                            crossings at distance 1 to 3 in both orders, snoop
+                                            crossings, snoops that take a writeback's data on each
+                                            snoop kind, the protocol models' counterexamples, and
+                                            cases that must fail, among them reads of a token in flight
+                                            to another row, of another agent and of a freed entry
+==========================================  ============================================================
 
 On the RTL of commit 85e82b6 six runs failed at register reads, because
 each configuration register loaded the ring's write data instead of its
@@ -188,7 +199,10 @@ Total of the twelve runs                498,600   506,171   512,520
 ======================================  ========  ========  ========
 
 In the sign-off runs of the bench of commit dc9609f the twelve runs took
-31.7 s at the slice and 35.1 s at the top. The CI runs of the bench of
+31.7 s at the slice and 35.1 s at the top. The bench of commit 8ff3ed8
+adds ``reset_access`` and ``repeated_set``, which bring their runs to
+258,816 and 62,350 cycles, about 714,000 in all, and the top's twelve
+runs took 57.5 s in a sign-off run beside a layout run of 8 threads. The CI runs of the bench of
 commit 757c8f8 took 40.0 s and 37.6 s, under another load of the machine.
 
 3 Figures
@@ -216,15 +230,12 @@ not affected.
 The bench takes the readings listed below where the datasheet leaves a
 choice.
 
-* RECORDS_ACCEPTED and RECORDS_UNTRACKED count in every run state, and
-  accepted records include untracked ones.
-* A read of a slice's CONTROL may answer status 0 or 3.
+* RECORDS_ACCEPTED and RECORDS_UNTRACKED count in every run state.
 * A write response echoes the written data whatever its status.
-* The captured token of an age error on an RD or FL is 0.
-* An entry expires 16 (limit - 1) + 1 to 16 limit + 10 cycles after it is
-  written. Entries of one slice that reach the limit together expire one
-  at a time, each at most 4 cycles after the one before, and each
-  completion of the slice may hold an expiry back by 2 cycles more.
+* An entry expires up to 10 cycles after it reaches AGE_LIMIT. Entries of
+  one slice that reach the limit together expire one at a time, each at
+  most 4 cycles after the one before, and each completion of the slice may
+  hold an expiry back by 2 cycles more.
 * A completion that meets its entry's expiry frees the entry, and the age
   error may or may not be raised. The bench requires no unmatched error
   from such completions and at most one age error for each entry.
@@ -236,17 +247,12 @@ choice.
 * The drain after a core reset ends within 8 cycles of DRAIN_LIMIT (4095),
   counted from the first edge at which the top's logic runs again (edge 4
   after the release).
-* `traceK_ready` is high again by edge 8 after the release. The datasheet
-  gives only the earliest edge (5), and the bench keeps the bound of the
-  previous revision.
 * While a slice that an agent's masks reach holds P of its transactions,
   the agent stops on a draw for that slice within 12 x 2^n flits, where n
   is the number of slice bits that the masks reach. An enabled agent issues
   within 100 cycles of arming.
 * A write of 0 to RUN_CONTROL while draining completes with status 0 and
   does not restart the drain time.
-* A response whose header has left the ring keeps its read data when the
-  core domain enters reset.
 * Agent flits are checked against the rules (masks, mix, token sequence,
   lowest free slot, gap, issue time and P a slice), not predicted bit by bit,
   because the datasheet does not fix the LFSR bits of each draw.
@@ -292,8 +298,9 @@ The cases listed below are not tested yet.
   same slot, row and kind that delays an expiry by one cycle goes unseen.
   Only a flood of such completions, which holds the expiry back beyond its
   window, is caught.
-* A core reset shorter than the ring node's handshake during an access,
-  because the datasheet does not say when an access begins.
+* The edge at which `traceK_ready` rises after a core reset. The bench
+  requires it low until edge 5 after the release and high within the
+  edges that ``reset_ports`` samples, not exactly at edge 6.
 * The slices' ``armed`` input in the drain after a core reset. No record can
   be tracked in that time, because the configuration is at its reset
   values, so a slice that checked records then would go unseen.

@@ -109,17 +109,17 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup +27.4 ps, hold +2.5 ps at FF, routed and extracted | S08 |
 | Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | routed and extracted before the routed repair: setup -120.8 ps (340 endpoints), most launched by registers clocked late from the middle columns' north bands (sign-off, diagnostic); -31.4 ps at global route (T16); previous RTL: sign-off -194.7 ps (T05) | T16, T05, pending |
-| Scan shift | 100 MHz | placed WNS +5.09 ns at the top | T02 |
+| Scan shift | 100 MHz | not measured on a routed top; a placement estimate with ideal clocks on the RTL before its freeze gave WNS +5.09 ns (T02) | T02 |
 | Hold | at FF | slice +2.5 ps (sign-off); top, routed before the routed repair: -27.3 ps at FF and -42.1 ps at SS on trace input registers, whose nets the routed repair releases (T16, sign-off, diagnostic); +3.0 ps at global route (T16) | S08, T16, pending |
 | Clock skew across the hierarchy | at most 100 ps (level means within 10 ps, top flops within 40 ps, slice flops within 35 ps of their mean) | flat timing on the routed top before its routed repair: core_clk level means -8.4 ps (SS) and +1.2 ps (FF) apart, top flops spread 127.6 ps (SS) and 89.5 ps (FF), a slice flop -35.8 ps from the slices' mean at SS; ring_clk 72.7 and 78.7 ps over both levels (T16); on global routes of the current tree (tree stage table): core_clk level means 3.4 ps (SS) and 0.8 ps (FF) apart, top registers from -43.4 to +30.9 ps of their mean at SS (T20) | T16, T20, pending |
-| Port budgets, base | req 0.444, trace 0.500, err_trigger 0.556 ns | met in T02's WNS | T02 |
-| Port budgets, ECO values at base pins | req 0.556, trace 0.611 ns | least slack +36.5 ps (`req*_ready`) | T02 |
+| Port budgets, base | req 0.444, trace 0.500, err_trigger 0.556 ns | not met: counted from the mean clock arrival with each port register's skew charged, the latest routed top misses (signoff/pending); a placement estimate with ideal clocks on the RTL before its freeze (T02) showed no miss | T16, T02, pending |
+| Port budgets, ECO values at base pins | req 0.556, trace 0.611 ns | not measured on a routed top; a placement estimate with ideal clocks on the RTL before its freeze gave least slack +36.5 ps (`req*_ready`) | T02 |
 | Events checked | at least 3,960 per 1,000 cycles | 4,000 | bench `workload`, bdcbbdd |
 | Trigger latency | at most 10 cycles | 8 | bench `trigger`, bdcbbdd |
 | Total placed cells | about 225,000 | 169,805 (8 x 17,435 + 30,325), 0.75 of the estimate, at the largest sizing parameter; the top's count is from run T16's routed database before its routed repair | S08, T16 |
 | SRAM macros | 32 | 32 (4 per slice) | S04 |
 | Slice size | about 26,000 cells | 15,506 placed instances at 48 entries | S04 |
-| Top's own logic | about 17,000 cells | 30,415 placed cells, 4,616 flops | T02 |
+| Top's own logic | about 17,000 cells | 30,325 cells in run T16's routed database; a placement estimate on the RTL before its freeze gave 30,415 placed cells, 4,616 flops (T02) | T16, T02 |
 | Sizing parameter | 16 to 48 in-flight entries | 48 | S04 |
 | Slice starting utilization | 53% | 53.7% (63.9% routed) | S05, S08 |
 | Strip | about 6:1, slices in one row, channels at most 10 um | 786 x 131 um (6.0:1), 8 um channels | T02 |
