@@ -68,13 +68,17 @@ set_input_delay {*}$ring -min 0    $ring_inputs
 
 # scan_en reaches registers of both clocks and is timed at each clock's
 # registers against that clock. Its paths from one clock's input delay to
-# the other clock's registers are the asynchronous pairs, not checked.
+# the other clock's registers are the asynchronous pairs, bounded to one
+# shift period without clock latency and not checked for hold.
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0    [get_ports scan_en]
 set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0    -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+foreach {launch capture} {core_clk ring_clk ring_clk core_clk} {
+  set_max_delay -ignore_clock_latency 10000 -from [get_clocks $launch] -through [get_ports scan_en] \
+    -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+}
 
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[3]}]
 set_output_delay {*}$ring -max 4000 $ring_outputs
