@@ -75,4 +75,5 @@ T23   top     fresh GR    afe87b7    \-        \-         \-         147        
 T24   top     global rt.  90900be    +1.1      0          -20.2      0           \-     5,279        top_t24_held_incremental.rst
 T25   top     clock tree  139a9d0    +22.0     0          -6.4       \-          \-     5,136        top_t25_trace_leaves.rst
 T25   top     global rt.  139a9d0    +5.1      0          +10.2      0           \-     5,289        top_t25_trace_leaves.rst
+S12   slice   sign-off    6dfb54c    +28.7     0          +3.2       0           0      2,709.5      slice_s12_repaired.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

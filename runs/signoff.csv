@@ -5,19 +5,19 @@ shadow_slice,bench_events_per_kcycle_uniform,3706
 shadow_slice,bench_one_slice_per_kcycle,1000
 shadow_slice,bench_trigger_latency_cycles,8
 shadow_slice,bench_two_slices_per_kcycle,1827
-shadow_slice,cell_area_um2,2703.66
+shadow_slice,cell_area_um2,2709.53
 shadow_slice,core_area_um2,6027.96
 shadow_slice,die_area_um2,6368.54
-shadow_slice,excepted_endpoints,4072
-shadow_slice,exceptions,14
-shadow_slice,hold_slack_ns,0.002454
-shadow_slice,max_delays_ns,1.111
+shadow_slice,excepted_endpoints,10702
+shadow_slice,exceptions,15
+shadow_slice,hold_slack_ns,0.003162
+shadow_slice,max_delays_ns,11.111
 shadow_slice,period_ns,1.111
-shadow_slice,power_mw,24.0329
-shadow_slice,setup_slack_ns,0.02744
-shadow_slice,synth_cells,15164
-shadow_slice,timed_endpoints,13656
-shadow_slice,wire_length_um,102240
+shadow_slice,power_mw,24.0119
+shadow_slice,setup_slack_ns,0.028688
+shadow_slice,synth_cells,15173
+shadow_slice,timed_endpoints,16971
+shadow_slice,wire_length_um,102953
 shadow_slice_eco,bench_cycles,27422
 shadow_slice_eco,bench_events_per_kcycle,4000
 shadow_slice_eco,bench_events_per_kcycle_uniform,3706
