@@ -115,6 +115,18 @@ quiet "SDC" { read_sdc $option(-sdc) }
 if {![llength [all_clocks]]} { error "the SDC creates no clock" }
 set_propagated_clock [all_clocks]
 
+# The register file has only a typical view, so its cell delays are derated
+# by 10% at both corners, as in the slice's own constraints, where the top's
+# SDC sets 5% on everything.
+set register_file_derate {early 0.90 late 1.10}
+set register_file [get_lib_cells -quiet */fakeregfile_128x64]
+if {![llength $register_file]} { error "no Liberty cell fakeregfile_128x64 is loaded" }
+quiet "register file derate" {
+  dict for {side factor} $register_file_derate {
+    set_timing_derate -$side -cell_delay $factor $register_file
+  }
+}
+
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, as in
 # shift, and leaves the registers behind it unclocked. SE is held at 0
 # instead, as in the flow's own timing, so that the gate passes the clock.
@@ -167,6 +179,72 @@ foreach {check side} {setup max hold min} {
   lappend lines [format "| %s | %.1f | %.1f | %d | >= 0 | %s | %s to %s |" $check $worst \
     [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] [sta::endpoint_violation_count $side] $verdict \
     [get_full_name $start] [get_full_name [lindex $path_pins end]]]
+}
+
+# ----------------------------------------------------------------------------
+# Register file paths
+# ----------------------------------------------------------------------------
+# The derate in force is read back from the timing graph, on the register
+# file arc of the worst path through the files' outputs: its delay with the
+# derate, against its delay with the derate set to 1 for a moment.
+set macros [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"]
+if {![llength $macros]} { error "no register file instance is found" }
+set macro_outputs [get_pins -quiet -of_objects $macros -filter "direction == output"]
+set macro_inputs [get_pins -quiet -of_objects $macros -filter "direction == input && is_clock == 0"]
+
+proc pin_arrival {pin side {edges {rise fall}}} {
+  set found {}
+  foreach edge $edges {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+    while {[$paths has_next]} { lappend found [[$paths next] arrival] }
+    $paths finish
+  }
+  if {![llength $found]} { error "[get_full_name $pin] has no $side arrival" }
+  return [tcl::mathfunc::$side {*}$found]
+}
+
+proc register_file_arc {side} {
+  set path_end [lindex [find_timing_paths -path_delay $side -through $::macro_outputs \
+    -sort_by_slack -group_path_count 1] 0]
+  if {$path_end eq ""} { error "no $side path leaves a register file" }
+  set previous ""
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {$previous ne "" && [lsearch -exact $::macro_outputs $pin] >= 0} { return [list $previous $pin] }
+    set previous $pin
+  }
+  error "the worst $side path through the register files holds no arc of a file"
+}
+
+lappend lines "" "Register file paths, and the derate on the files' cell delays read back from the timing graph." ""
+lappend lines "| check | value | limit | verdict |" "|---|---|---|---|"
+foreach {check side} {setup max hold min} {
+  set from_files [lindex [find_timing_paths -path_delay $side -through $macro_outputs \
+    -sort_by_slack -group_path_count 1] 0]
+  set into_files [lindex [find_timing_paths -path_delay $side -to $macro_inputs \
+    -sort_by_slack -group_path_count 1] 0]
+  foreach {direction path_end} [list "from the register files" $from_files "into the register files" $into_files] {
+    if {$path_end eq ""} { error "no $check path runs $direction" }
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$slack < 0} { lappend problems "$check slack [format %.1f $slack] ps $direction" }
+    lappend lines [format "| %s %s | %.1f ps | >= 0 | %s |" $check $direction $slack \
+      [expr {$slack >= 0 ? "pass" : "FAIL"}]]
+  }
+}
+
+dict for {side factor} $register_file_derate {
+  set extreme [expr {$side eq "late" ? "max" : "min"}]
+  lassign [register_file_arc $extreme] clock_pin output_pin
+  set derated [expr {[pin_arrival $output_pin $extreme] - [pin_arrival $clock_pin $extreme rise]}]
+  set_timing_derate -$side -cell_delay 1.0 $register_file
+  set plain [expr {[pin_arrival $output_pin $extreme] - [pin_arrival $clock_pin $extreme rise]}]
+  set_timing_derate -$side -cell_delay $factor $register_file
+  if {$plain <= 0} { error "the register file arc at [get_full_name $output_pin] has no delay" }
+  set measured [expr {$derated / $plain}]
+  set pass [expr {abs($measured - $factor) < 0.002}]
+  if {!$pass} { lappend problems [format "register file %s derate %.3f, not %.2f" $side $measured $factor] }
+  lappend lines [format "| %s derate of the register file | %.3f (%.1f of %.1f ps at %s) | %.2f | %s |" \
+    $side $measured [sta::time_sta_ui $derated] [sta::time_sta_ui $plain] [get_full_name $output_pin] $factor \
+    [expr {$pass ? "pass" : "FAIL"}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -254,7 +332,6 @@ foreach port $trace_ports {
 # because OpenSTA counts only rclk as a register clock. A pin's latency is
 # the mean of its early and late arrival of the rising edge, from the
 # clock's own edge.
-set macros [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"]
 set pins [sta::all_registers -clock_pins]
 set macro_pins {}
 foreach pin [get_pins -quiet -of_objects $macros -filter "is_clock == 1"] {

@@ -111,6 +111,21 @@ awk '!done && /^\*D_NET / { $2 = "no_such_net"; done = 1 } { print }' \
 expect_fail flat_renamed_net 'SPEF not clean' \
   flat slow shift constraints/stress_engine/shift.sdc "$top_run/parasitics/SS.spef" "$work/renamed.spef" flat_renamed_net
 
+# The register files' 10% derate must be read back at both sides. An
+# instance derate of 5% on the files outranks the script's own setting.
+for side in late early; do
+  if grep -Eq "^\| $side derate of the register file \|.*\| pass \|" "$work/flat_good.md"; then
+    ok "flat_good reads back the register files' $side derate"
+  else
+    wrong "flat_good: no passing $side derate row of the register file in $work/flat_good.md"
+  fi
+done
+{ cat constraints/stress_engine/shift.sdc
+  echo 'set_timing_derate -late -cell_delay 1.05 [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]'
+} > "$work/file_derate.sdc"
+expect_fail flat_register_file_derate 'FAIL.*register file late derate' \
+  flat slow shift "$work/file_derate.sdc" "$top_run/parasitics/SS.spef" "$slice_run/parasitics/SS.spef" flat_register_file_derate
+
 expect_fail flat_missing_netlist 'missing or unreadable' \
   scripts/flat_timing.tcl -corner slow -mode shift -sdc constraints/stress_engine/shift.sdc \
     -top_netlist "$work/none.v" -slice_netlist "$slice_run/layout/final.v" \
