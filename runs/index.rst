@@ -76,4 +76,6 @@ T24   top     global rt.  90900be    +1.1      0          -20.2      0          
 T25   top     clock tree  139a9d0    +22.0     0          -6.4       \-          \-     5,136        top_t25_trace_leaves.rst
 T25   top     global rt.  139a9d0    +5.1      0          +10.2      0           \-     5,289        top_t25_trace_leaves.rst
 S12   slice   sign-off    6dfb54c    +28.7     0          +3.2       0           0      2,709.5      slice_s12_repaired.rst
+T26   top     clock tree  6dfb54c    +22.2     0          -30.3      \-          \-     5,219        top_t26_repaired_rtl.rst
+T26   top     global rt.  6dfb54c    -1.5      -1.5       +9.3       0           \-     5,336        top_t26_repaired_rtl.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================
