@@ -107,6 +107,25 @@ database.
 .. image:: top_t26_global_route.png
    :alt: Run T26's top at its global route stage
 
+Detailed route
+==============
+
+Detailed routing (13_route, 14 threads) started at the end of the global
+route stage. Its log showed the violations after each optimization
+iteration as below when this record was written, about 80 minutes in.
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          33,153
+1          13,283
+2          12,372
+3          6,234
+4          4,648
+5          3,847
+6          3,375
+=========  ==========
+
 What was not done
 =================
 
