@@ -24,19 +24,19 @@ shadow_slice_eco,bench_events_per_kcycle_uniform,3706
 shadow_slice_eco,bench_one_slice_per_kcycle,1000
 shadow_slice_eco,bench_trigger_latency_cycles,8
 shadow_slice_eco,bench_two_slices_per_kcycle,1827
-shadow_slice_eco,cell_area_um2,2703.66
+shadow_slice_eco,cell_area_um2,2709.53
 shadow_slice_eco,core_area_um2,6027.96
 shadow_slice_eco,die_area_um2,6368.54
-shadow_slice_eco,excepted_endpoints,4072
-shadow_slice_eco,exceptions,14
-shadow_slice_eco,hold_slack_ns,0.002454
-shadow_slice_eco,max_delays_ns,1.111
+shadow_slice_eco,excepted_endpoints,10702
+shadow_slice_eco,exceptions,15
+shadow_slice_eco,hold_slack_ns,0.003162
+shadow_slice_eco,max_delays_ns,11.111
 shadow_slice_eco,period_ns,1.111
-shadow_slice_eco,power_mw,24.0329
-shadow_slice_eco,setup_slack_ns,0.02744
-shadow_slice_eco,synth_cells,15164
-shadow_slice_eco,timed_endpoints,13656
-shadow_slice_eco,wire_length_um,102240
+shadow_slice_eco,power_mw,24.0119
+shadow_slice_eco,setup_slack_ns,0.028688
+shadow_slice_eco,synth_cells,15173
+shadow_slice_eco,timed_endpoints,16971
+shadow_slice_eco,wire_length_um,102953
 stress_engine,bench_cycles,26568
 stress_engine,bench_events_per_kcycle,4000
 stress_engine,bench_events_per_kcycle_uniform,3694

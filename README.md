@@ -26,8 +26,8 @@ Both outlines are unchanged. The shift mode times `scan_en` at both levels
 register files by 10%.
 
 The slice (`shadow_slice`) of this RTL is routed to GDS and signs off
-(run S12: SIGNOFF PASS, setup +28.7 ps at SS, hold +3.2 ps at FF). The
-ECO revision's slice configuration has not been run on it.
+(run S12: SIGNOFF PASS, setup +28.7 ps at SS, hold +3.2 ps at FF), and
+so does the ECO revision's copy of it (run E02).
 
 The top (`stress_engine`) of this RTL was rebuilt from an empty build
 folder to its global route (run T26: no overflow, setup -1.5 ps on two
@@ -75,7 +75,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | SLVT share | at most 25% at each level | slice 0%, top 9.6% of cells (8.8% of area) | S06, T05 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 and 19 (S12); top 30 and 18 (bench dc9609f); the survivors are listed in verification.rst | S12, bench dc9609f |
 | DRC, LVS, antennas | no errors | slice: no DRC marker beyond a stock block, lvs passes as a trace of metal to the cells' pins (the kit has no device deck); top: lvs passes on run T16's routed database (no n-well without a tap), and drc finds no marker beyond the rules that stock blocks break, on 222 of 1,106 windows; the kit has no antenna rules | S06, T16 |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) on the current RTL and flow; the ECO revision's slice not yet run on it (E01 passed on the previous slice) | S12, E01 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) on the current RTL and flow; the ECO revision's copy of it: SIGNOFF PASS (29 checks) | S12, E02 |
 | Sign-off, top | SIGNOFF PASS | not signed off; the top of the current RTL has reached its global route (T26); on the RTL before b64a8ea, run T16's routed database without its routed repair (`--only layout,timing,lvs,logic`): 12 checks pass, slack, clocks, electrical and ir open | T16, pending |
 | Scan shift through every chain | all chains | not run on the current RTL; all 7 chains of run T05's routed top (RTL before its freeze) passed (8,128, 8,128, 8,128, 816, 2,243, 2,242, 103 stages) | T05 |
 
