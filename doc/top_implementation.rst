@@ -187,7 +187,8 @@ buffers and drive leaves of their own (32 up to run T16, whose small
 gates with 21 to 33 registers gave their clock pins up to 73.3 ps of slew
 at TT in sign-off, against 60 ps). Every net of the tree above the
 leaves, from the clock port to the band buffers, is routed at twice the
-width and twice the spacing (rule ``clock_2w2s``), the leaves' nets at
+spacing and the layers' least width (rule ``clock_2s``; the kit's width
+tables allow no wire of twice the least width), the leaves' nets at
 the layers' least: on run T16's routed top, where the rule was not yet
 used, the nets from the column taps to their north bands (150 to 214 um
 on M6 and M7) took 20 to 71 ps at SS, the most in the strip's middle,

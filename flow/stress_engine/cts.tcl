@@ -719,16 +719,20 @@ proc worse_offset {offsets} {
 # net's capacitance there, so the middle columns' registers came up to
 # 70 ps late. Every net of the tree above the leaves (port to root,
 # feeds, trunks, chains, taps, gate taps and bands) is therefore routed
-# at twice the width and twice the spacing: half the resistance, and the
-# neighbours kept away. The leaves' nets to their registers stay at the
-# least width and spacing. On run T16's tree, routed globally as the trim
-# below routes it, the global route estimates of the tap to north band
-# wires went from 27 to 48 ps at SS to 16 to 30 ps with the rule (153
-# nets), and ring_clk's centre feed from 69.6 to 44.1 ps; the global
-# route estimate leaves coupling out, which the rule's spacing reduces.
-create_ndr -name clock_2w2s -width {*2} -spacing {*2}
-set tree_ndr [$block findNonDefaultRule clock_2w2s]
-if {$tree_ndr eq "NULL"} { error "cts: the rule clock_2w2s was not made" }
+# at twice the spacing, which keeps the neighbours away, and at the
+# layers' least width. The leaves' nets to their registers stay at the
+# least width and spacing. Twice the width is no legal wire in this kit:
+# each routing layer allows only the widths of its LEF58_WIDTHTABLE (M4
+# and M5: 24 nm, then 120 nm) and rectangles only (LEF58_RECTONLY), and
+# the detailed router could not clear the joints of such wires. In run
+# T26, 2,177 of the 2,436 violations left after ten iterations lay on the
+# tree's nets under a rule of twice the width, 2,085 of them RECTONLY on
+# M2 to M6, and the count fell by about 150 an iteration; run T19's
+# route, under the same rule, had stopped at 2,926. The global route
+# estimate leaves coupling out, which the rule's spacing reduces.
+create_ndr -name clock_2s -width {*1} -spacing {*2}
+set tree_ndr [$block findNonDefaultRule clock_2s]
+if {$tree_ndr eq "NULL"} { error "cts: the rule clock_2s was not made" }
 
 proc assign_tree_ndr {} {
   set count 0
@@ -866,7 +870,7 @@ proc routed_trim {clock chains} {
     $clock $delta $cell [expr {[llength $kinds] ? [join $kinds ", "] : "no stage"}] {*}$offsets]
 }
 
-puts "cts: [assign_tree_ndr] nets of the tree above the leaves routed at twice the width and spacing"
+puts "cts: [assign_tree_ndr] nets of the tree above the leaves routed at twice the spacing"
 scale_layer_capacitance $estimate_factor
 route_layers
 route_design
