@@ -78,6 +78,6 @@ T25   top     global rt.  139a9d0    +5.1      0          +10.2      0          
 S12   slice   sign-off    6dfb54c    +28.7     0          +3.2       0           0      2,709.5      slice_s12_repaired.rst
 T26   top     clock tree  6dfb54c    +22.2     0          -30.3      \-          \-     5,219        top_t26_repaired_rtl.rst
 T26   top     global rt.  6dfb54c    -1.5      -1.5       +9.3       0           \-     5,336        top_t26_repaired_rtl.rst
-T26   top     det. rt.    6dfb54c    \-        \-         \-         \-          3,375  \-           top_t26_repaired_rtl.rst
+T26   top     det. rt.    6dfb54c    \-        \-         \-         \-          2,663  \-           top_t26_repaired_rtl.rst
 E02   slice   sign-off    9638e74    +28.7     0          +3.2       0           0      2,709.5      eco_e02_slice.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

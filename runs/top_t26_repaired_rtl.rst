@@ -53,9 +53,23 @@ core_clk's level means lie 3.3 ps apart at SS and 4.8 ps at FF (FF
 means 323.6 and 318.8 ps), and its top registers from -36.0 to +41.0 ps
 of their mean at SS. ring_clk's top registers are 29.6 ps after the
 slices' flops at SS, although the trim read -2.2 ps on its own measure;
-run T25's table put them 8.5 ps after. The cause of the difference was
-not found in this run; ring_clk's budget is its spread over both levels
-(at most 100 ps), here 68 ps on these estimates.
+run T25's table put them 8.5 ps after. ring_clk's budget is its spread
+over both levels (at most 100 ps), here 68 ps on these estimates.
+
+The difference lies in the routes, not in the two measures. A scratch
+probe read the global route stage's database (fresh routes of the whole
+design, estimated as the stage estimates them) with both: the mean clock
+arrival that the trim uses and the table's mean of every register clock
+pin's rising arrival (blocks left out) agree there, at 486.6 ps (SS) and
+302.0 ps (FF) for ring_clk's 105 registers, against 481.1 and 295.0 ps
+for the slices' flops: the top's registers 5.5 and 6.9 ps after, near the
+trim's -2.2 and -4.3 ps. The table is read on the routes of the trim's
+last steps, whose incremental reroutes, from +1 stage back to +0, leave
+detours on the chain nets that they rebuild (the stage's comment cites a
+trial on run T15's tree for the same effect). On the same fresh routes
+core_clk's level means lie 0.3 ps (SS) and 2.3 ps (FF) apart and its top
+registers run from 518.5 to 577.7 ps at SS (-31.0 and +28.2 ps of their
+mean).
 
 On the stage's placement estimates, setup repair took -67.2 ps to
 +18.9 ps (734 cells resized, 27 buffers), and hold repair inserted 470
@@ -111,27 +125,46 @@ Detailed route
 ==============
 
 Detailed routing (13_route, 14 threads) started at the end of the global
-route stage. Its log showed the violations after each optimization
-iteration as below when this record was written, about 80 minutes in.
+route stage and was stopped with the session after iteration 6. It ran
+again in the next session from the same database and command, repeated
+the counts of iterations 0 to 6 exactly, and was stopped in its tenth
+iteration (about 130 minutes in), since it was not converging:
 
-=========  ==========
-Iteration  Violations
-=========  ==========
-0          33,153
-1          13,283
-2          12,372
-3          6,234
-4          4,648
-5          3,847
-6          3,375
-=========  ==========
+=========  ==========  ==========
+Iteration  Violations  Run T16
+=========  ==========  ==========
+0          33,153      19,860
+1          13,283      5,891
+2          12,372      5,566
+3          6,234       1,080
+4          4,648       485
+5          3,847       321
+6          3,375       233
+7          3,078       168
+8          2,796       96
+9          2,663       29
+=========  ==========  ==========
+
+Of the 2,436 violations in the report written during the tenth
+iteration (``route_drc.rpt-10.rpt``), 2,177 lie on nets of the clock
+tree above the leaves, which the tree stage routes under the
+non-default rule ``clock_2w2s`` (twice the width, twice the spacing),
+and 2,085 of them are RECTONLY (M5 1,527, M4 394, M2 90, M3 37, M6 37)
+at the joints of those wires; the other 259 (end-of-line keep-out,
+shorts, cut spacing) lie on ordinary nets. Twice the least width is not
+a legal wire in this kit: each routing layer's LEF58_WIDTHTABLE allows
+the least width and then wide widths only (M4 and M5: 24 nm, 120 nm;
+M6 and M7: 32 nm, 160 nm), and the layers allow rectangles only. Run
+T16, the last top routed clean, had no such rule; run T19, the first
+with it, was stopped at 2,926 violations after iteration 6, with counts
+close to this run's. The rule is cut to twice the spacing at the least
+width (``clock_2s``, commit 023c6db), and the top is built again from
+its tree stage as run T27.
 
 What was not done
 =================
 
-Detailed routing (13_route) started on 14 threads and is stopped with
-the session before it ends, so the routed repair, the final stage, the GDS, the
-sign-off, the flat timing script with its 10% derate on the register
-files, and the shift mode's timing of scan_en at the top have not run
-on this RTL. The ring_clk offset between the trim's measure and the
-stage's table was not explained.
+No routed database of this run was kept, so the routed repair, the final
+stage, the GDS, the sign-off, the flat timing script with its 10% derate
+on the register files, and the shift mode's timing of scan_en at the top
+have not run on this RTL.
