@@ -80,4 +80,7 @@ T26   top     clock tree  6dfb54c    +22.2     0          -30.3      \-         
 T26   top     global rt.  6dfb54c    -1.5      -1.5       +9.3       0           \-     5,336        top_t26_repaired_rtl.rst
 T26   top     det. rt.    6dfb54c    \-        \-         \-         \-          2,663  \-           top_t26_repaired_rtl.rst
 E02   slice   sign-off    9638e74    +28.7     0          +3.2       0           0      2,709.5      eco_e02_slice.rst
+T27   top     DRT probe   023c6db    \-        \-         \-         \-          4      \-           top_t27_spacing_rule.rst
+T27   top     clock tree  023c6db    +21.8     0          +8.3       \-          \-     5,243        top_t27_spacing_rule.rst
+T27   top     global rt.  023c6db    -32.2     -156.4     +0.5       0           \-     5,367        top_t27_spacing_rule.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

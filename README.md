@@ -30,10 +30,16 @@ The slice (`shadow_slice`) of this RTL is routed to GDS and signs off
 so does the ECO revision's copy of it (run E02).
 
 The top (`stress_engine`) of this RTL was rebuilt from an empty build
-folder to its global route (run T26: no overflow, setup -1.5 ps on two
-agent registers and hold +9.3 ps on the stage's estimates). No top of
-this RTL has been routed in detail or signed off, and the flat timing, skew and drop scripts have not run on
-it. The top's figures below come from runs on the RTL before b64a8ea:
+folder to its global route (run T26), whose detailed route did not
+converge: the clock tree's rule of twice the width and spacing is no
+legal wire in the kit (RECTONLY and width tables). With the rule cut to
+twice the spacing (commit 023c6db) a probe of run T26's routes came
+down to 4 violations, and the top was built again from its tree stage
+(run T27: global route without overflow, setup -32.2 ps on one trace
+input register held from repair until the routed repair stage, hold
++0.5 ps, on the stage's estimates); its detailed route is running. No
+top of this RTL has been routed in detail or signed off, and the flat
+timing, skew and drop scripts have not run on it. The top's figures below come from runs on the RTL before b64a8ea:
 the latest routed top is run T16's, signed off before its routed repair
 as a diagnostic, and the latest global route is run T25's (setup +5.1 ps
 and hold +10.2 ps on its estimates). Every open item is listed in
@@ -76,7 +82,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 and 19 (S12); top 30 and 18 (bench dc9609f); the survivors are listed in verification.rst | S12, bench dc9609f |
 | DRC, LVS, antennas | no errors | slice: no DRC marker beyond a stock block, lvs passes as a trace of metal to the cells' pins (the kit has no device deck); top: lvs passes on run T16's routed database (no n-well without a tap), and drc finds no marker beyond the rules that stock blocks break, on 222 of 1,106 windows; the kit has no antenna rules | S06, T16 |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) on the current RTL and flow; the ECO revision's copy of it: SIGNOFF PASS (29 checks) | S12, E02 |
-| Sign-off, top | SIGNOFF PASS | not signed off; the top of the current RTL has reached its global route (T26); on the RTL before b64a8ea, run T16's routed database without its routed repair (`--only layout,timing,lvs,logic`): 12 checks pass, slack, clocks, electrical and ir open | T16, pending |
+| Sign-off, top | SIGNOFF PASS | not signed off; the top of the current RTL has reached its global route (T27); on the RTL before b64a8ea, run T16's routed database without its routed repair (`--only layout,timing,lvs,logic`): 12 checks pass, slack, clocks, electrical and ir open | T16, pending |
 | Scan shift through every chain | all chains | not run on the current RTL; all 7 chains of run T05's routed top (RTL before its freeze) passed (8,128, 8,128, 8,128, 816, 2,243, 2,242, 103 stages) | T05 |
 
 Figures that rest on the SRAM macro's typical-only timing view are estimates.
