@@ -44,12 +44,17 @@ Iteration  Probe       Run T26
 15         16
 16         10
 17 to 19   5, 4, 4
+20 to 26   4
 =========  ==========  ==========
 
 With the spacing rule the count falls as run T16's did without a rule,
 some iterations behind it; the wider rule's run stood at 2,663 after
-iteration 9. The probe ran beside the tree stage and was left running
-into the detailed route stage's start.
+iteration 9. The probe ran beside the tree stage and was stopped in its
+27th iteration, once the detailed route stage had started, with 4
+violations left in a 1 um window at x = 338 um, y = 116 um (three M2 and
+M4 shorts between signal nets and an M4 spacing between VDD and
+``core_clk_column_3_tap``): over request agent 3's stop, where run
+T16's last violations also lay.
 
 Tree stage
 ==========
@@ -120,8 +125,19 @@ estimates (as run T26's record describes). core_clk's level means lie
 (-35.9 and +57.7 ps), against 40 ps allowed; run T26's fresh routes gave
 -31.0 and +28.2 ps at SS under the wider rule. The estimate leaves
 coupling out, which the rule's spacing is there to cut, so the routed,
-extracted tree is the measure; the late end is the first thing to read
-there.
+extracted tree is the measure.
+
+The registers more than 40 ps after the mean at SS all hang on column
+3's north band (leaves ``core_clk_column_3_north_leaf_*`` and
+``core_clk_column_3_north_gate_*_leaf_*``, 32 leaves, 485
+registers at x = 330 to 345 um, y = 108 to 120 um): request agent 3's
+stop beside the ring node, the densest part of the die, where the
+detailed route's last violations lie too. The latest,
+``u_agent3.request_data[11]``, is at 619.6 ps at SS and 394.8 ps at FF.
+The earliest are agent 6's seed registers behind their clock gate
+(514.6 ps), as in earlier runs. The cause of column 3's north delay
+(the feed's route through that window, or its load) was not read in
+this run.
 
 Detailed route
 ==============
