@@ -135,9 +135,15 @@ stop beside the ring node, the densest part of the die, where the
 detailed route's last violations lie too. The latest,
 ``u_agent3.request_data[11]``, is at 619.6 ps at SS and 394.8 ps at FF.
 The earliest are agent 6's seed registers behind their clock gate
-(514.6 ps), as in earlier runs. The cause of column 3's north delay
-(the feed's route through that window, or its load) was not read in
-this run.
+(514.6 ps), as in earlier runs. A second probe read the column
+buffers' arrivals on the same estimates (SS): every column tap's output
+lies at 412.2 to 416.3 ps, and the north bands' inputs at 455.6 to
+472.4 ps in columns 0, 1, 2 and 4 to 7 (42 to 57 ps after their tap),
+but at 502.1 and 511.1 ps in column 3 (87 and 96 ps after its tap,
+which drives 11 pins against 8 to 10 elsewhere and feeds two north
+bands). Column 3's south bands take their input at 488.8 ps. Whether
+the feed's delay comes from its route through the congested window or
+from its load was not read in this run.
 
 Detailed route
 ==============
