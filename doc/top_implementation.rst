@@ -179,6 +179,8 @@ Band buffer               BUFx12f      At the centre of at most 16 leaves of one
                                        nearest slice pin, the centre between the
                                        middle pins); south column bands through
                                        two BUFx12f in series
+North feed                BUFx12f      One for each column, at the centre of its
+                                       north band buffers and large clock gates
 Leaf                      BUFx4        At most 20 registers within 30 um
 ========================  ===========  =============================================
 
@@ -193,7 +195,14 @@ the layers' least: on run T16's routed top, where the rule was not yet
 used, the nets from the column taps to their north bands (150 to 214 um
 on M6 and M7) took 20 to 71 ps at SS, the most in the strip's middle,
 where coupling to the signal wires beside them doubled their
-capacitance. ring_clk's registers all hang on
+capacitance. A column's north loads (band buffers and clock gates with
+more than 16 registers) hang on a feed buffer at their centre, which the
+tap drives over one wire: hung on the tap's net with the south loads and
+gate taps, as up to run T27, they gave column 3, with two north band
+buffers and six large gates, a tap net of 391 um on run T27's global
+routes (235 to 282 um in columns 0, 2, 4 and 5), 282 to 325 ps of slew
+at its north loads at SS, and north bands clocked 87 and 96 ps after the
+tap's output (42 to 57 ps elsewhere). ring_clk's registers all hang on
 its centre tap. A slice's pin is driven
 straight from its column node, so the slices' own insertion delay (272 ps
 at SS and 155 ps at FF for core_clk, the mean of the slice's flops in

@@ -195,15 +195,39 @@ proc band {prefix tap flops {limit 0}} {
 # sign-off read up to 73.3 ps at TT on 119 clock pins against 60 ps; its
 # leaves, with at most 21 registers, stayed at 65 ps or less at SS. So a
 # gate with more than 16 registers drives leaves of its own.
-proc tap_loads {chain prefix tap flops gates {side_buffer 0}} {
+#
+# A column's north loads (its band buffers and large gates, about 100 um
+# north of the tap) hang on a feed buffer at their centre, which the tap
+# drives over one wire. Hung on the tap's net itself, with the south
+# loads and gate taps, they made that net 235 to 282 um long in columns
+# 0, 2, 4 and 5 on run T27's global routes, and 391 um in column 3, whose
+# north side has two band buffers and six large gates (one more than the
+# others: the region registers' gate). Its north bands then saw 282 to
+# 325 ps of slew at SS (156 to 196 ps in the other columns) and were
+# clocked 87 and 96 ps after the tap's output (42 to 57 ps elsewhere), so
+# all 485 top registers more than 40 ps after the top's mean hung on
+# column 3's north band.
+proc tap_loads {chain prefix tap flops gates {side_buffer 0} {feed_buffer 0}} {
   if {![llength $flops] && ![llength $gates]} return
   set small {}
+  set load_net $tap
+  set feed_points {}
+  if {$feed_buffer} {
+    set large 0
+    foreach gate $gates { if {[llength [gate_sinks $gate]] > $::gate_sinks} { incr large } }
+    if {$large || [llength $flops]} {
+      set load_net [clock_buffer ${prefix}_side_0 $::band_cell $tap 0 0]
+    } else {
+      set feed_buffer 0
+    }
+  }
   foreach gate $gates {
     set sinks [gate_sinks $gate]
     set inst [$gate getInst]
     if {[llength $sinks] > $::gate_sinks} {
       resize_gate $inst $::large_gate_cell
-      $gate connect $tap
+      $gate connect $load_net
+      lappend feed_points [location $gate]
       set gated [[$inst findITerm GCLK] getNet]
       foreach sink $sinks { $sink disconnect }
       leaves ${prefix}_gate_[incr ::gate_index] $gated $sinks
@@ -223,16 +247,23 @@ proc tap_loads {chain prefix tap flops gates {side_buffer 0}} {
       foreach entry $cluster { [lindex $entry 0] connect $net }
     }
   }
-  if {![llength $flops]} return
-  set feed $tap
-  if {$side_buffer} {
-    set feed [clock_buffer ${prefix}_side_1 $::band_cell NULL 0 0]
+  if {[llength $flops]} {
+    set feed $load_net
+    if {$side_buffer} {
+      set feed [clock_buffer ${prefix}_side_1 $::band_cell NULL 0 0]
+    }
+    set band_centres [band $prefix $feed $flops]
+    lappend feed_points {*}$band_centres
+    lassign [centroid $band_centres] x y
+    if {$side_buffer} {
+      set side [$::block findInst ${prefix}_side_1]
+      $side setLocation [um $x] [um $y]
+      [$side findITerm A] connect [clock_buffer ${prefix}_side_0 $::band_cell $tap $x $y]
+    }
   }
-  lassign [centroid [band $prefix $feed $flops]] x y
-  if {$side_buffer} {
-    set side [$::block findInst ${prefix}_side_1]
-    $side setLocation [um $x] [um $y]
-    [$side findITerm A] connect [clock_buffer ${prefix}_side_0 $::band_cell $tap $x $y]
+  if {$feed_buffer} {
+    lassign [centroid $feed_points] x y
+    [$::block findInst ${prefix}_side_0] setLocation [um $x] [um $y]
   }
 }
 
@@ -477,7 +508,7 @@ proc build_clock {clock stages centre_stages} {
       set side_gates [expr {[dict exists $sinks $tap,$side,gates] ? [dict get $sinks $tap,$side,gates] : {}}]
       set chain [expr {$tap eq "centre" ? "${clock}_centre" : "${clock}_column_$tap"}]
       tap_loads $chain ${chain}_$side $tap_net $side_flops $side_gates \
-        [expr {$side eq "south" && $tap ne "centre"}]
+        [expr {$side eq "south" && $tap ne "centre"}] [expr {$side eq "north" && $tap ne "centre"}]
     }
     if {$tap eq "centre" && [llength $trace_flops]} {
       band ${clock}_trace_south $tap_net $trace_flops $::trace_leaf_sinks
