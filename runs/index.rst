@@ -83,4 +83,5 @@ E02   slice   sign-off    9638e74    +28.7     0          +3.2       0          
 T27   top     DRT probe   023c6db    \-        \-         \-         \-          4      \-           top_t27_spacing_rule.rst
 T27   top     clock tree  023c6db    +21.8     0          +8.3       \-          \-     5,243        top_t27_spacing_rule.rst
 T27   top     global rt.  023c6db    -32.2     -156.4     +0.5       0           \-     5,367        top_t27_spacing_rule.rst
+T27   top     det. rt.    023c6db    \-        \-         \-         \-          2      \-           top_t27_spacing_rule.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

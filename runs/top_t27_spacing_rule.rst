@@ -148,5 +148,51 @@ from its load was not read in this run.
 Detailed route
 ==============
 
-Detailed routing (13_route, 14 threads) started at 08:55 from this
-database and was running when this record was written.
+Detailed routing (13_route, 14 threads) ran from this database a second
+time, the first having been cut off in iteration 0 (27,640 violations,
+the same count). The violations after each iteration, from its log:
+
+=========  =======  =========  =======  =========  =======
+Iteration  Count    Iteration  Count    Iteration  Count
+=========  =======  =========  =======  =========  =======
+0          27,640   8          592      16         13
+1          8,538    9          417      18         3
+2          7,376    10         237      21         2
+3          2,290    11         161      25         2
+4          1,355    12         128      34         2
+5          903      13         67
+6          778      14         43
+7          639      15         36
+=========  =======  =========  =======  =========  =======
+
+The route reached 2 violations in iteration 21 and held them to
+iteration 45 (the report of every fifth iteration, ``route_drc.rpt-45``):
+
+- a short on M4 at (343.86, 117.12) um between ``core_clk_column_3_tap``
+  and signal net ``net21796``, beside the clock pins of agent 3's flit
+  and draw gates (345.1 and 343.4, 115.8 um), in the same window as the
+  probe's last 4;
+- a metal spacing on M4 at (396.95, 68.74) um between ``u_slice4``'s
+  obstruction and signal net ``net24640``.
+
+Iterations 40 to 45 took 45 minutes, mostly on one thread, against 4
+to 9 minutes for each five from iteration 20 to 40; with 19 left to the
+router's 64 the stage was stopped in iteration 46 and wrote no database.
+The next tree (below) changes the net of the first violation. The routed repair stage, final database and sign-off of run
+T27 were not run.
+
+Next tree
+=========
+
+A probe of this database's global routes (scratch, SS, ``estimate_parasitics
+-global_routing``) read each column tap's net. Column 3's tap drives
+its south side buffer, its gate tap, two north band buffers and six
+clock gates with more than 16 registers (agent 3's draw and flit gates,
+the notice bus's lane 3 gate, agent 3's control and mix gates and the
+region registers' gate), all but the first two about 100 um north of
+the tap; its guides sum to 391 um, against 235 um (column 0), 272 um
+(2), 263 um (4) and 282 um (5), and its north loads see 282 to 325 ps of
+slew, against 156 to 196 ps in those columns. The lateness of column 3's
+north band comes from that net's length and load, not from a detour.
+Commit d3a0173 hangs every column's north loads on a feed buffer
+at their centre (run T28).
