@@ -84,4 +84,6 @@ T27   top     DRT probe   023c6db    \-        \-         \-         \-         
 T27   top     clock tree  023c6db    +21.8     0          +8.3       \-          \-     5,243        top_t27_spacing_rule.rst
 T27   top     global rt.  023c6db    -32.2     -156.4     +0.5       0           \-     5,367        top_t27_spacing_rule.rst
 T27   top     det. rt.    023c6db    \-        \-         \-         \-          2      \-           top_t27_spacing_rule.rst
+T28   top     clock tree  d3a0173    +23.0     0          -19.8      \-          \-     5,212        top_t28_north_feed.rst
+T28   top     global rt.  d3a0173    +5.2      0          +10.0      0           \-     5,330        top_t28_north_feed.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

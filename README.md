@@ -33,12 +33,16 @@ The top (`stress_engine`) of this RTL was rebuilt from an empty build
 folder to its global route (run T26), whose detailed route did not
 converge: the clock tree's rule of twice the width and spacing is no
 legal wire in the kit (RECTONLY and width tables). With the rule cut to
-twice the spacing (commit 023c6db) a probe of run T26's routes came
-down to 4 violations, and the top was built again from its tree stage
-(run T27: global route without overflow, setup -32.2 ps on one trace
-input register held from repair until the routed repair stage, hold
-+0.5 ps, on the stage's estimates); its detailed route is running. No
-top of this RTL has been routed in detail or signed off, and the flat
+twice the spacing (commit 023c6db) the top was built again from its tree
+stage (run T27); its detailed route came down to 2 violations and held
+them from iteration 21 to 45, and was stopped. On its global routes all
+485 top registers more than 40 ps after the top's mean hung on column
+3's north band, behind a tap net of 391 um with eight north loads. With
+each column's north loads on a feed buffer (commit d3a0173) the top was
+built again from its tree stage (run T28: global route without overflow,
+setup +5.2 ps and hold +10.0 ps on the stage's estimates); its detailed
+route has not run. No
+top of this RTL has completed its detailed route or been signed off, and the flat
 timing, skew and drop scripts have not run on it. The top's figures below come from runs on the RTL before b64a8ea:
 the latest routed top is run T16's, signed off before its routed repair
 as a diagnostic, and the latest global route is run T25's (setup +5.1 ps
@@ -82,7 +86,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 and 19 (S12); top 30 and 18 (bench dc9609f); the survivors are listed in verification.rst | S12, bench dc9609f |
 | DRC, LVS, antennas | no errors | slice: no DRC marker beyond a stock block, lvs passes as a trace of metal to the cells' pins (the kit has no device deck); top: lvs passes on run T16's routed database (no n-well without a tap), and drc finds no marker beyond the rules that stock blocks break, on 222 of 1,106 windows; the kit has no antenna rules | S06, T16 |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) on the current RTL and flow; the ECO revision's copy of it: SIGNOFF PASS (29 checks) | S12, E02 |
-| Sign-off, top | SIGNOFF PASS | not signed off; the top of the current RTL has reached its global route (T27); on the RTL before b64a8ea, run T16's routed database without its routed repair (`--only layout,timing,lvs,logic`): 12 checks pass, slack, clocks, electrical and ir open | T16, pending |
+| Sign-off, top | SIGNOFF PASS | not signed off; the top of the current RTL has reached its global route (T28); on the RTL before b64a8ea, run T16's routed database without its routed repair (`--only layout,timing,lvs,logic`): 12 checks pass, slack, clocks, electrical and ir open | T16, pending |
 | Scan shift through every chain | all chains | not run on the current RTL; all 7 chains of run T05's routed top (RTL before its freeze) passed (8,128, 8,128, 8,128, 816, 2,243, 2,242, 103 stages) | T05 |
 
 Figures that rest on the SRAM macro's typical-only timing view are estimates.
