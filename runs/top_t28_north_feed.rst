@@ -112,3 +112,10 @@ Column 3's feed drives 9 pins (7 elsewhere) and takes its input 41 ps
 after the tap (22 to 35 ps elsewhere), so its north band is still the
 latest, by 12 to 28 ps rather than 30 to 54. The detailed route of this
 database is the next stage.
+
+.. figure:: top_t28_global_route.png
+
+   The global route stage's database (cells only, no wires), drawn by
+   ``flow/stress_engine/picture.tcl``: the eight slices in their strip,
+   the agents and ring node in the north band, the router and trace port
+   cluster in the south band's centre.
