@@ -167,7 +167,11 @@ if {$changed || $moved} {
   pin_access
   global_route -resistance_aware -critical_nets_percentage 10 -congestion_iterations 100 \
     -congestion_report_file $env(REPORT_DIR)/congestion_eco.rpt -verbose
-  detailed_route -output_drc $env(REPORT_DIR)/route_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  # Run T27's route held 2 violations from iteration 21 to 45, with the
+  # late iterations mostly on one thread; the route stops after iteration
+  # 30, and the violations that remain are listed in its report.
+  detailed_route -output_drc $env(REPORT_DIR)/route_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter 30
   check_antennas
 } else {
   puts "route_eco: repair changed no net and moved no cell; the routed wires stand"
