@@ -213,7 +213,9 @@ scan_in[0..2], scan_out[0..2]                      core_clk    444     4000
 scan_in[3], scan_out[3]                            ring_clk    4000    4000
 =================================================  ==========  ======  ======
 
-Minimum delays are 0. ``scan_en`` is held at 0 in func and at 1 in shift.
+Minimum delays are 0. ``scan_en`` is held at 0 in func. In shift it is an
+input of both clocks with 40% of the period, so its paths to the scan
+selects and SE pins are timed.
 ``slice_id`` is tied at the top, so it has no hold check and keeps a setup
 bound of 1111 ps. The ring node's handshake registers carry a bound of
 1111 ps into the other clock and no hold check. Only the request flag and
@@ -222,8 +224,9 @@ read data cross from core_clk.
 
 The flow's own sessions leave ``scan_en`` free while they repair, so that
 its tree is buffered and the scan paths are timed at the core period.
-OpenSTA passes no clock through an ICG whose SE is held at 1, so the flow's
-shift timing holds SE at 0 on the gates. Sign-off reads the SDC as written.
+OpenSTA passes no clock through an ICG whose SE is held at 1, so where an
+SDC holds SE at 1 the flow's own timing holds it at 0 on the gates. Sign-off
+reads the SDC as written.
 
 9 Running
 =========

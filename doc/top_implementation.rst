@@ -130,11 +130,12 @@ drop analysis. The drop budget in the top is 2.0% of the supply.
 5 scan_en tree
 ==============
 
-``scan_en`` is held at 0 in functional mode and at 1 in shift mode by case
-analysis, so the port buffering of the flow skips it. It reaches about
-4,600 scan flops, the clock gates and the slices from a pin on the west
-edge, so the repair stage builds its tree for slew, listed below from the
-pin outwards.
+``scan_en`` is held at 0 in the functional mode. In the shift mode it is an
+input of both clocks with 40% of the period, so its paths to the scan selects
+and SE pins are timed. The flow's stages read the functional SDC, so the port
+buffering of the flow skips it. It reaches about 4,600 scan flops, the clock
+gates and the slices from a pin on the west edge, so the repair stage builds
+its tree for slew, listed below from the pin outwards.
 
 ============  ==============  ==================================================
 Level         Cell            Placement

@@ -127,8 +127,8 @@ quiet "register file derate" {
   }
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, as in
-# shift, and leaves the registers behind it unclocked. SE is held at 0
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1 by an
+# SDC, and leaves the registers behind it unclocked. SE is held at 0
 # instead, as in the flow's own timing, so that the gate passes the clock.
 set held_gates {}
 foreach inst [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {

@@ -21,7 +21,7 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan shift is off in this mode. The shift mode holds scan_en high.
+# Scan shift is off in this mode. The shift mode leaves scan_en free.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

@@ -115,8 +115,8 @@ foreach stream {2 3} {
 # ----------------------------------------------------------------------------
 # scan_en tree
 # ----------------------------------------------------------------------------
-# Both modes hold scan_en by case analysis, so buffer_ports leaves it alone
-# and its port buffer is added here. The tree has leaves of at most 24
+# The stage reads the functional SDC, which holds scan_en at 0, so
+# buffer_ports leaves it alone and its port buffer is added here. The tree has leaves of at most 24
 # loads in 20 um bins and one tap and one spine buffer every 80 um, with a
 # spine along each band (y = 8 and 123 um). A scan_en timed at the core
 # period would need SLVT inverters 50 um apart instead.
