@@ -80,8 +80,10 @@ Scratch probes read the stage's database on its own global route
 estimates (``estimate_parasitics -global_routing``, the layer values of
 ``estimate_rc.tcl``, as run T26's record describes). core_clk's level
 means lie 2.6 ps (SS) and 0.1 ps (FF) apart; ring_clk's lie 14.7 ps
-(SS) and 5.2 ps (FF) apart, against 10 ps allowed (run T27: 4.5 and
-8.5 ps), and that was not traced in this run. core_clk's top registers
+(SS) and 5.2 ps (FF) apart (run T27: 4.5 and 8.5 ps), which was not
+traced in this run; the specification's 10 ps share for the level means
+is core_clk's, and ring_clk is held only to its spread over both levels
+(100 ps), its 105 top registers here lying from 513.7 to 560.7 ps at SS. core_clk's top registers
 run from 515.2 to 592.5 ps at SS (mean 558.2: -43.0 and +34.3 ps) and
 from 302.4 to 361.9 ps at FF (-27.4 and +32.1 ps), against 40 ps
 allowed (run T27: -43.9 and +61.1 ps at SS). The earliest are still
