@@ -13,7 +13,9 @@ Every run that decided something is listed below with its record. Times
 are at SS with 5% OCV and the uncertainty in, from the run's own report.
 Hold before the clock tree is with ideal clocks. A dash means that the
 stage was not reached. The DRC of an unfinished detailed route (run T15)
-is its count at the last iteration reported (runs T15 and T19). Run T16's sign-off row is a run with ``--only
+is its count at the last iteration reported (runs T15 and T19); from
+commit 49e8059 the detailed route stage stops after iteration 10 (run
+T28). Run T16's sign-off row is a run with ``--only
 layout,timing,lvs,logic`` on the routed database before its routed repair. Runs marked "tree" were made
 from uncommitted files that the next commit holds.
 
@@ -86,4 +88,5 @@ T27   top     global rt.  023c6db    -32.2     -156.4     +0.5       0          
 T27   top     det. rt.    023c6db    \-        \-         \-         \-          2      \-           top_t27_spacing_rule.rst
 T28   top     clock tree  d3a0173    +23.0     0          -19.8      \-          \-     5,212        top_t28_north_feed.rst
 T28   top     global rt.  d3a0173    +5.2      0          +10.0      0           \-     5,330        top_t28_north_feed.rst
+T28   top     det. rt.    49e8059    \-        \-         \-         \-          205    \-           top_t28_north_feed.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

@@ -112,8 +112,29 @@ columns other than 3: the feed adds a stage to every column, and the
 chains' trim took one stage off core_clk's chains to meet the slices.
 Column 3's feed drives 9 pins (7 elsewhere) and takes its input 41 ps
 after the tap (22 to 35 ps elsewhere), so its north band is still the
-latest, by 12 to 28 ps rather than 30 to 54. The detailed route of this
-database is the next stage.
+latest, by 12 to 28 ps rather than 30 to 54.
+
+Detailed route stage
+====================
+
+``make top-gds TOP_THREADS=8`` then ran from commit 49e8059, whose
+detailed route stage stops after iteration 10 (the routed repair stage
+routes every signal net again, so these wires serve only its
+extraction). Stages 01 to 12 were up to date by their keys; the stage
+took 6,344 s (14 threads, peak 24.5 GB) and ended with 205 violations
+(``route_drc.rpt``: 76 end-of-line keep-outs, 55 shorts, 28 metal
+spacings, 18 end-of-line spacings, 17 cut spacings, 8 rechecks, 3 cut
+shorts) and no antenna violation, on 832,499 um of wire. The
+violations after each iteration:
+
+=========  =======  =========  =======  =========  =======
+Iteration  Count    Iteration  Count    Iteration  Count
+=========  =======  =========  =======  =========  =======
+0          25,842   4          1,329    8          493
+1          8,195    5          796      9          356
+2          7,478    6          537      10         205
+3          2,246    7          511
+=========  =======  =========  =======  =========  =======
 
 .. figure:: top_t28_global_route.png
 
