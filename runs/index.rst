@@ -16,7 +16,8 @@ stage was not reached. The DRC of an unfinished detailed route (run T15)
 is its count at the last iteration reported (runs T15 and T19); from
 commit 49e8059 the detailed route stage stops after iteration 10 (run
 T28). Run T16's sign-off row is a run with ``--only
-layout,timing,lvs,logic`` on the routed database before its routed repair. Runs marked "tree" were made
+layout,timing,lvs,logic`` on the routed database before its routed repair. Run T28's sign-off row is a run
+with ``--only timing`` on its final database. Runs marked "tree" were made
 from uncommitted files that the next commit holds.
 
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================
@@ -89,4 +90,6 @@ T27   top     det. rt.    023c6db    \-        \-         \-         \-         
 T28   top     clock tree  d3a0173    +23.0     0          -19.8      \-          \-     5,212        top_t28_north_feed.rst
 T28   top     global rt.  d3a0173    +5.2      0          +10.0      0           \-     5,330        top_t28_north_feed.rst
 T28   top     det. rt.    49e8059    \-        \-         \-         \-          205    \-           top_t28_north_feed.rst
+T28   top     route ECO   49e8059    -635.7    -24,503.3  +4.9       0           0      5,354        top_t28_north_feed.rst
+T28   top     sign-off    49e8059    -635.7    -24,503    -12.7      \-          \-     \-           top_t28_north_feed.rst
 ====  ======  ==========  =========  ========  =========  =========  ==========  =====  ===========  ============================

@@ -136,9 +136,80 @@ Iteration  Count    Iteration  Count    Iteration  Count
 3          2,246    7          511
 =========  =======  =========  =======  =========  =======
 
+Routed repair stage, final database and timing sign-off
+=======================================================
+
+The routed repair stage (``14_route_eco``, 14 threads) took 9,189 s
+(peak 26.8 GB). On the detailed route stage's extracted wires setup read
+-153.5 ps (TNS -8.51 ns) and hold -10.7 ps. Slew repair added 75
+buffers on 52 nets, hold repair 28 buffers (from -10.7 ps on trace input
+registers to +5.1 ps), and setup repair resized 150 cells (110 by Vt)
+and added 57 buffers (267 endpoints, to +0.02 ps). 305 nets had new
+pins and 481 cells were added, resized or moved; the wires of 30,008
+signal nets were removed, 535 clock nets kept theirs and 25 were routed
+again. The fresh global route needed 46 of its 100 congestion
+iterations and ended without overflow (904,827 um, against 876,812 um at
+the global route stage). The detailed route reached 0 violations in
+iteration 21 (23,871 after iteration 0, 69 after 9, 2 after 16) on
+848,272 um of wire, with no antenna violation. On its own extraction the
+stage then read setup -635.7 ps (TNS -24.50 ns) and hold +4.9 ps, with
+56,302 um2 of cells and macros. ``final`` (46 s) and ``gds`` (20 s)
+followed.
+
+``signoff run signoff/stress_engine.toml -j 8 --only timing`` on the
+final database (a run beside the sign-off folder, 806 s):
+
+===========  ======  ============================================================
+Check        Result  Figures
+===========  ======  ============================================================
+parasitics   pass    3 of 3
+corners      pass    11 of 11
+sdc          pass    21 of 21
+constrained  pass    19 of 19
+exceptions   pass    3 of 3
+clocks       pass    every item; port register skew 38.4 ps at SS against
+                     55.6 ps (core_clk, func), clock pin slew 42.5 ps at TT
+                     against 60 ps; the check fails only because its pending
+                     row no longer covers a miss
+slack        open    setup -635.7 ps at SS (215 of 11,794 endpoints, TNS
+                     -24.5 ns), -386.1 ps at TT, -212.4 ps at FF; hold
+                     -12.7 ps at SS, -10.0 ps at TT, -9.2 ps at FF (12 to 20
+                     endpoints, trace input registers such as
+                     ``u_router.g_stream[0].u_stream.input_data[43]``), the
+                     same in the shift mode; setup in the shift mode, with
+                     ``scan_en`` timed, passes at every corner
+electrical   open    slew over 0.32 ns at 169 pins at SS (154 at TT and FF),
+                     worst ``wire24416/A`` 1.182 ns; capacitance passes
+===========  ======  ============================================================
+
+The cause of the setup and slew misses lies in the fresh global route.
+Of the 215 failing endpoints, 128 are launched in the notice bus (the
+slices' ``issue_data`` and ``issue_valid`` inputs), 44 in the
+configuration registers and 39 in the router. The worst path runs from
+``u_notice_bus.slice_issue_valid[6]`` along the repeater chain to the
+slices, where ``wire24418`` and ``wire24416`` take 418.7 and 605.2 ps
+behind their input nets. Those nets cross the strip from the north band
+(y = 106 to 108 um) to the slices' pins. On the detailed route stage's
+wires, which follow the global route stage's guides, each was about
+125 um long and lay on M6 and M7 (``net24409``: 92.6 um of M6). After the
+routed repair stage's fresh global route, ``net24409`` has 212.8 um of
+M3, 29.8 um of M2 and 86.9 um of M4 (354 um in all). ``net24411`` has
+202.8 um of M3 and 98.4 um of M2. The global route stage ran the same
+command (``-resistance_aware -critical_nets_percentage 10``), but on an
+unrepaired design. A likely reason, which no run has tested, is this.
+The router favours only the 10% of nets with the worst slack, and
+after repair these nets had positive slack on their M6 wires. The fresh
+route therefore did not favour them, put them on the lower layers and
+detoured them in its congestion iterations.
+
 .. figure:: top_t28_global_route.png
 
    The global route stage's database (cells only, no wires), drawn by
    ``flow/stress_engine/picture.tcl``: the eight slices in their strip,
    the agents and ring node in the north band, the router and trace port
    cluster in the south band's centre.
+
+.. figure:: top_t28_routed.png
+
+   The routed repair stage's database (cells only, no wires), drawn by
+   ``flow/stress_engine/picture.tcl``.

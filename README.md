@@ -11,7 +11,7 @@ line in SRAM and raise `err_trigger` within 10 cycles of a failing record.
 The design is built in ASAP7 for 900 MHz as a top level (`stress_engine`)
 over eight copies of one hardened partition (`shadow_slice`).
 
-![Routed stress_engine with its eight slices, run T16 (RTL before commit b64a8ea, routed database before its routed repair)](runs/stress_engine_routed.png)
+![Routed stress_engine with its eight slices, run T28 (RTL b64a8ea, the routed repair stage's database, cells only)](runs/top_t28_routed.png)
 
 The design is not signed off.
 
@@ -33,20 +33,21 @@ The top (`stress_engine`) of this RTL was rebuilt from an empty build
 folder to its global route (run T26), whose detailed route did not
 converge: the clock tree's rule of twice the width and spacing is no
 legal wire in the kit (RECTONLY and width tables). With the rule cut to
-twice the spacing (commit 023c6db) the top was built again from its tree
-stage (run T27); its detailed route came down to 2 violations and held
-them from iteration 21 to 45, and was stopped. On its global routes all
-485 top registers more than 40 ps after the top's mean hung on column
-3's north band, behind a tap net of 391 um with eight north loads. With
-each column's north loads on a feed buffer (commit d3a0173) the top was
-built again from its tree stage (run T28: global route without overflow,
-setup +5.2 ps and hold +10.0 ps on the stage's estimates); its detailed
-route has not run. No
-top of this RTL has completed its detailed route or been signed off, and the flat
-timing, skew and drop scripts have not run on it. The top's figures below come from runs on the RTL before b64a8ea:
-the latest routed top is run T16's, signed off before its routed repair
-as a diagnostic, and the latest global route is run T25's (setup +5.1 ps
-and hold +10.2 ps on its estimates). Every open item is listed in
+twice the spacing (commit 023c6db) and each column's north loads on a
+feed buffer (commit d3a0173), the top was built again from its tree
+stage (run T28) and, with the flow of commit 49e8059, routed to GDS: the
+routed repair stage's detailed route ended with 0 violations. It is not
+signed off. The timing group of the sign-off on its final database
+passes clocks (port register skew 38.4 ps at SS against 55.6 ps), sdc,
+constrained, exceptions, corners and parasitics, and fails slack (setup
+-635.7 ps at SS over 215 endpoints, hold -12.7 ps at SS on trace input
+registers) and electrical (slew at 169 pins). The setup and slew misses
+are on strip-crossing nets that the routed repair stage's fresh global
+route put on M2 and M3 with detours, where the global route stage had
+put them on M6 and M7; the routed repair had met setup (+0.02 ps) on
+the detailed route stage's wires (run T28's record). The other sign-off
+groups, the flat timing, skew and drop scripts and the scan flush have
+not run on this top. Every open item is listed in
 `signoff/pending` with its figure, and each run's record in
 `runs/index.rst`.
 
@@ -65,11 +66,11 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns) at SS, 5% OCV | sign-off setup +28.7 ps, hold +3.2 ps at FF, routed and extracted | S12 |
-| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | RTL before b64a8ea, routed and extracted before the routed repair: setup -120.8 ps (340 endpoints), most launched by registers clocked late from the middle columns' north bands (sign-off, diagnostic); -31.4 ps at global route (T16); previous RTL: sign-off -194.7 ps (T05) | T16, T05, pending |
-| Scan shift | 100 MHz | not measured on a routed top; a placement estimate with ideal clocks on the RTL before its freeze gave WNS +5.09 ns (T02) | T02 |
-| Hold | at FF | slice +3.2 ps (sign-off, both modes, `scan_en` timed in shift); top, RTL before b64a8ea, routed before the routed repair: -27.3 ps at FF and -42.1 ps at SS on trace input registers, whose nets the routed repair releases (T16, sign-off, diagnostic); +3.0 ps at global route (T16) | S12, T16, pending |
+| Clock, top | 900 MHz (1.111 ns) at SS, 5% OCV | not met: run T28's final database (sign-off, timing group alone): setup -635.7 ps at SS (215 endpoints, TNS -24.5 ns), on strip-crossing nets that the routed repair stage's fresh global route put on M2 and M3 with detours; the routed repair had reached +0.02 ps on the detailed route stage's wires (T28) | T28, pending |
+| Scan shift | 100 MHz | setup met at the top's timing sign-off: no setup miss in the shift mode at SS, TT or FF, with `scan_en` timed (run T28's final database; hold in shift as in the functional mode, below) | T28 |
+| Hold | at FF | slice +3.2 ps (sign-off, both modes, `scan_en` timed in shift); top not met: -12.7 ps at SS, -10.0 ps at TT and -9.2 ps at FF on 12 to 20 trace input registers, in both modes (run T28's final database, timing group alone) | S12, T28, pending |
 | Clock skew across the hierarchy | at most 100 ps (level means within 10 ps, top flops within 40 ps, slice flops within 35 ps of their mean) | RTL before b64a8ea; flat timing on the routed top before its routed repair: core_clk level means -8.4 ps (SS) and +1.2 ps (FF) apart, top flops spread 127.6 ps (SS) and 89.5 ps (FF), a slice flop -35.8 ps from the slices' mean at SS; ring_clk 72.7 and 78.7 ps over both levels (T16); on global routes of the current tree (tree stage table): core_clk level means 3.4 ps (SS) and 0.8 ps (FF) apart, top registers from -43.4 to +30.9 ps of their mean at SS (T20) | T16, T20, pending |
-| Port budgets, base | req 0.444, trace 0.500, err_trigger 0.556 ns | not met: counted from the mean clock arrival with each port register's skew charged, the latest routed top misses (signoff/pending); a placement estimate with ideal clocks on the RTL before its freeze (T02) showed no miss | T16, T02, pending |
+| Port budgets, base | req 0.444, trace 0.500, err_trigger 0.556 ns | clocks pass at the top's timing sign-off (port register skew 38.4 ps at SS against 55.6 ps); none of the 215 setup misses of run T28's final database starts or ends at a port (scratch probe of its worst 400 paths on the routed repair stage's extraction), and its hold misses are from the trace ports to their input registers (signoff/pending) | T28, pending |
 | Port budgets, ECO values at base pins | req 0.556, trace 0.611 ns | not measured on a routed top; a placement estimate with ideal clocks on the RTL before its freeze gave least slack +36.5 ps (`req*_ready`) | T02 |
 | Events checked | at least 3,960 per 1,000 cycles | 4,000 | bench `workload`, S12 |
 | Trigger latency | at most 10 cycles | 8 | bench `trigger`, S12 |
@@ -86,7 +87,7 @@ run that gave it. Runs are recorded in `runs/index.rst`.
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 and 19 (S12); top 30 and 18 (bench dc9609f); the survivors are listed in verification.rst | S12, bench dc9609f |
 | DRC, LVS, antennas | no errors | slice: no DRC marker beyond a stock block, lvs passes as a trace of metal to the cells' pins (the kit has no device deck); top: lvs passes on run T16's routed database (no n-well without a tap), and drc finds no marker beyond the rules that stock blocks break, on 222 of 1,106 windows; the kit has no antenna rules | S06, T16 |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (28 checks) on the current RTL and flow; the ECO revision's copy of it: SIGNOFF PASS (29 checks) | S12, E02 |
-| Sign-off, top | SIGNOFF PASS | not signed off; the top of the current RTL has reached its global route (T28); on the RTL before b64a8ea, run T16's routed database without its routed repair (`--only layout,timing,lvs,logic`): 12 checks pass, slack, clocks, electrical and ir open | T16, pending |
+| Sign-off, top | SIGNOFF PASS | not signed off; run T28's final database, timing group alone (`--only timing`): clocks, sdc, constrained, exceptions, corners and parasitics pass, slack and electrical open (slew over 0.32 ns at 169 pins); the other groups have not run on it | T28, pending |
 | Scan shift through every chain | all chains | not run on the current RTL; all 7 chains of run T05's routed top (RTL before its freeze) passed (8,128, 8,128, 8,128, 816, 2,243, 2,242, 103 stages) | T05 |
 
 Figures that rest on the SRAM macro's typical-only timing view are estimates.
