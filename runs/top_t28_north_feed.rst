@@ -202,6 +202,22 @@ after repair these nets had positive slack on their M6 wires. The fresh
 route therefore did not favour them, put them on the lower layers and
 detoured them in its congestion iterations.
 
+Trial: placement estimates ahead of the fresh route
+====================================================
+
+A scratch script took the routed repair stage's database, removed the
+wires of its 31,131 signal nets (clock nets kept theirs), replaced the
+extracted parasitics with placement estimates (``estimate_parasitics
+-placement``, setup +30.0 ps on them) and ran the global route stage's
+route command (``route_layers`` and ``route_design``, 12 threads). The
+route ended without overflow after 48 congestion iterations (889,564 um).
+Its guides put ``net24407`` to ``net24411`` on M6 again (95.8 to
+106.0 um of M6 guide each, against 1.1 to 6.3 um of M2 and M3). On its
+global route estimates setup read -41.7 ps (TNS -1.28 ns) and hold
+-29.8 ps. No detailed route of the trial was made. The routed repair
+stage (``route_eco.tcl``) now takes the same estimate ahead of its fresh
+route. No run has used it yet.
+
 .. figure:: top_t28_global_route.png
 
    The global route stage's database (cells only, no wires), drawn by

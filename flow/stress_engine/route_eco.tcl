@@ -164,6 +164,13 @@ if {$changed || $moved} {
 
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_layer-$max_routing_layer
+  # The router favours the 10% of nets with the worst slack. With the
+  # extracted parasitics still loaded, the strip-crossing nets of the
+  # notice bus kept the slack of their M6 wires; the router put them on M2
+  # and M3 with detours, and setup read -635.7 ps after the reroute (run
+  # T28). With placement estimates, as at the global route stage, a trial
+  # route of that stage's design put them on M6 again (run T28's record).
+  estimate_parasitics -placement
   pin_access
   global_route -resistance_aware -critical_nets_percentage 10 -congestion_iterations 100 \
     -congestion_report_file $env(REPORT_DIR)/congestion_eco.rpt -verbose
