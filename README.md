@@ -45,7 +45,10 @@ registers) and electrical (slew at 169 pins). The setup and slew misses
 are on strip-crossing nets that the routed repair stage's fresh global
 route put on M2 and M3 with detours, where the global route stage had
 put them on M6 and M7; the routed repair had met setup (+0.02 ps) on
-the detailed route stage's wires (run T28's record). The other sign-off
+the detailed route stage's wires (run T28's record). The routed repair stage
+now loads placement estimates ahead of that route, with which a trial
+route put those nets on M6 again (commit 8a811a0); no layout run has
+used it yet. The other sign-off
 groups, the flat timing, skew and drop scripts and the scan flush have
 not run on this top. Every open item is listed in
 `signoff/pending` with its figure, and each run's record in
